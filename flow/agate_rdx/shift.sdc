@@ -45,7 +45,14 @@ set_output_delay {*}$core_clock -max 2000 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0    [get_ports scan_out*]
 
 # ---------------------------------------------------------------- functional pins
-set_input_delay  {*}$core_clock -max 2000 [get_ports {rst_n reg_rst_n s_fill_tvalid s_fill_tdata* s_fill_tdest* s_fill_tuser* s_fill_tlast m_list_tready m_col_tready s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}]
-set_input_delay  {*}$core_clock -min 0    [get_ports {rst_n reg_rst_n s_fill_tvalid s_fill_tdata* s_fill_tdest* s_fill_tuser* s_fill_tlast m_list_tready m_col_tready s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}]
+set_input_delay  {*}$core_clock -max 2000 [get_ports {s_fill_tvalid s_fill_tdata* s_fill_tdest* s_fill_tuser* s_fill_tlast m_list_tready m_col_tready s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}]
+set_input_delay  {*}$core_clock -min 0    [get_ports {s_fill_tvalid s_fill_tdata* s_fill_tdest* s_fill_tuser* s_fill_tlast m_list_tready m_col_tready s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}]
 set_output_delay {*}$core_clock -max 2000 [get_ports {s_fill_tready m_list_tvalid m_list_tdata* m_list_tlast m_col_tvalid m_col_tdata* m_col_tlast clk_reg_out s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp* s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp* irq}]
 set_output_delay {*}$core_clock -min 0    [get_ports {s_fill_tready m_list_tvalid m_list_tdata* m_list_tlast m_col_tvalid m_col_tdata* m_col_tlast clk_reg_out s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp* s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp* irq}]
+
+# ---------------------------------------------------------------- resets
+# rst_n and reg_rst_n only enter two-flop synchronizers, as in func. The
+# tester holds them through shift, so their arrival is bounded and their
+# hold check has no meaning.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
