@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------------
 
 THREADS  ?= 4
+# The top's stages may take more cores, when they run alone.
+THREADS_TOP ?= $(THREADS)
 PYTHON   ?= python3
 OPENROAD ?= openroad -no_splash -exit
 STAGE    := $(PYTHON) scripts/stage.py
@@ -83,7 +85,7 @@ TOP     := build/agate_rdx
 TOP_RTL  = $(shell $(PYTHON) scripts/design_files.py design.json)
 TOP_LIB := flow/lib/platform.tcl flow/lib/common.tcl flow/agate_rdx/config.tcl \
            flow/agate_rdx/setup.tcl flow/agate_rdx/func.sdc
-TOP_RUN := --settings BLOCK=agate_rdx OUT=$(TOP) THREADS=$(THREADS)
+TOP_RUN := --settings BLOCK=agate_rdx OUT=$(TOP) THREADS=$(THREADS_TOP)
 GROUP_VIEWS := $(GROUP)/abstract/rdx_group.lef $(GROUP)/abstract/rdx_group_SS.lib
 
 .PHONY: synth-top floorplan-top pdn-top place-top
@@ -98,7 +100,8 @@ synth-top:
 	@$(PYTHON) scripts/synth_counts.py $(TOP)/synth_stat.json > $(TOP)/synth_counts.txt
 	@cat $(TOP)/synth_counts.txt
 
-floorplan-top: synth-top abstract-group
+# The top is built on the partition's routed views.
+floorplan-top: synth-top views-group
 	@$(STAGE) --name $(TOP)/floorplan --log $(TOP)/logs/2_floorplan.log \
 	    --inputs $(TOP)/1_synth.v $(GROUP_VIEWS) $(TOP_LIB) flow/lib/stage_floorplan.tcl \
 	             flow/lib/scan.tcl flow/agate_rdx/floorplan.tcl flow/agate_rdx/pins.tcl \
@@ -124,7 +127,7 @@ place-top: pdn-top
 # above. Each level keeps its own settings in flow/<level>/clock.tcl.
 BACK_LIB := flow/lib/corners.tcl
 
-.PHONY: cts-group route-group final-group views-group cts-top route-top final-top views-top
+.PHONY: cts-group route-group final-group views-group cts-top route-top eco-top final-top views-top
 
 cts-group: place-group
 	@$(STAGE) --name $(GROUP)/cts --log $(GROUP)/logs/5_cts.log \
@@ -172,11 +175,19 @@ route-top: cts-top
 	    --outputs $(TOP)/6_route.odb $(TOP_RUN) \
 	    -- $(OPENROAD) flow/lib/stage_route.tcl
 
-final-top: route-top final-group
+# Repair on the extracted routed top, then an incremental route.
+eco-top: route-top
+	@$(STAGE) --name $(TOP)/eco --log $(TOP)/logs/6_eco.log \
+	    --inputs $(TOP)/6_route.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
+	             flow/agate_rdx/clock.tcl \
+	    --outputs $(TOP)/6_eco.odb $(TOP_RUN) \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+
+final-top: eco-top final-group
 	@$(STAGE) --name $(TOP)/final --log $(TOP)/logs/6_final.log \
-	    --inputs $(TOP)/6_route.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
+	    --inputs $(TOP)/6_eco.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
 	             flow/lib/stage_finish.tcl \
-	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) \
+	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_eco \
 	    -- $(OPENROAD) flow/lib/stage_finish.tcl
 
 views-top: final-top
@@ -189,16 +200,32 @@ views-top: final-top
 	done
 
 # ================================================================ sign-off run
-# Both levels to GDS, then the command on each level and the project's own
-# checks. Every part runs even when an earlier one fails, and the target
-# fails if any did.
+# Both levels to GDS with their views, then the command on each level and
+# the project's own checks. The partition's run starts as soon as its views
+# exist, beside the top's flow under make -j. Every part runs even when an
+# earlier one fails; each level's exit status is kept, and the target fails
+# if any part did.
 SIGNOFF_CHECKS := scan-shift-group scan-shift-top flat-timing clock-report layout-metrics ir-sum xcheck
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_FLAGS  ?=
 
-.PHONY: signoff
-signoff: views-group final-top
+.PHONY: signoff signoff-group signoff-top
+
+signoff-group: views-group
+	@mkdir -p build/signoff
+	@signoff run signoff/rdx_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rdx_group; \
+	echo $$? > build/signoff/rdx_group.status
+
+# The top's run reads the partition's whole run for the levels check.
+signoff-top: final-top views-top signoff-group
+	@signoff run signoff/agate_rdx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/agate_rdx; \
+	echo $$? > build/signoff/agate_rdx.status
+
+signoff: signoff-group signoff-top
 	@status=0; \
-	signoff run signoff/rdx_group.toml --out build/signoff/rdx_group || status=1; \
-	signoff run signoff/agate_rdx.toml --out build/signoff/agate_rdx || status=1; \
+	for level in rdx_group agate_rdx; do \
+	  [ "$$(cat build/signoff/$$level.status)" = 0 ] || { echo "signoff: $$level exited $$(cat build/signoff/$$level.status)"; status=1; }; \
+	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \

@@ -5,7 +5,9 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/$block/config.tcl
-read_db $out/6_route.odb
+# The top finishes its ECO database, the partition its routed one.
+set finish_from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "6_route"}]
+read_db $out/$finish_from.odb
 read_repair_corners {SS FF}
 apply_settings
 set ::clock_tree_built 1
