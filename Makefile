@@ -207,6 +207,7 @@ views-top: final-top
 # if any part did.
 SIGNOFF_CHECKS := scan-shift-group scan-shift-top flat-timing clock-report layout-metrics ir-sum xcheck
 SIGNOFF_JOBS   ?= 4
+SIGNOFF_JOBS_TOP ?= $(SIGNOFF_JOBS)
 SIGNOFF_FLAGS  ?=
 
 .PHONY: signoff signoff-group signoff-top
@@ -218,7 +219,7 @@ signoff-group: views-group
 
 # The top's run reads the partition's whole run for the levels check.
 signoff-top: final-top views-top signoff-group
-	@signoff run signoff/agate_rdx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/agate_rdx; \
+	@signoff run signoff/agate_rdx.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) --out build/signoff/agate_rdx; \
 	echo $$? > build/signoff/agate_rdx.status
 
 signoff: signoff-group signoff-top
