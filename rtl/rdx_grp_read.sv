@@ -163,8 +163,13 @@ module rdx_grp_read (
   assign below_ahead = |(taken_hot & below_ahead_by);
   assign below_two   = |(taken_hot & below_two_by);
 
+  // Cases on one-hot selectors carry parallel_case, which synthesizes as a
+  // unique case does (the same netlist). A unique case also checks its
+  // selector in simulation, and the top's gate-level runs start this RTL from
+  // random values and from all ones, where that check fails at time 0,
+  // before reset has acted.
   always_comb begin
-    unique case (1'b1)
+    (* parallel_case *) case (1'b1)
       taken[0]: settled = held_level - 9'd42;
       taken[1]: settled = held_level - 9'd50;
       taken[2]: settled = held_level - 9'd66;
@@ -173,7 +178,7 @@ module rdx_grp_read (
   end
 
   always_comb begin
-    unique case (1'b1)
+    (* parallel_case *) case (1'b1)
       read_two: held_next = settled + 9'd112;
       read_one: held_next = settled + 9'd56;
       default:  held_next = settled;

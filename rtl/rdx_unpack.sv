@@ -121,8 +121,13 @@ module rdx_unpack (
     logic [PICK_BITS-1:0] carried;
     logic                 whole_here;
 
+    // Cases here carry parallel_case, which synthesizes as a unique case
+    // does (the same netlist). A unique case also checks its selector in
+    // simulation, and the top's gate-level runs start this RTL from random
+    // values and from all ones, where that check fails at time 0, before
+    // reset has acted.
     always_comb begin
-      unique case (head_bits[i +: 2])
+      (* parallel_case *) case (head_bits[i +: 2])
         HEAD_8:  entry = step_for(i, 42, HEAD_8);
         HEAD_16: entry = step_for(i, 50, HEAD_16);
         HEAD_32: entry = step_for(i, 66, HEAD_32);
@@ -254,7 +259,7 @@ module rdx_unpack (
   end
 
   always_ff @(posedge clk) begin
-    unique case (1'b1)
+    (* parallel_case *) case (1'b1)
       shift[0]: slot <= moved_slot[0];
       shift[1]: slot <= moved_slot[1];
       default:  slot <= moved_slot[2];
@@ -267,7 +272,7 @@ module rdx_unpack (
       slot_double    <= '0;
       slot_corrected <= '0;
     end else begin
-      unique case (1'b1)
+      (* parallel_case *) case (1'b1)
         shift[0]: begin
           filled         <= moved_filled[0];
           slot_double    <= moved_double[0];
@@ -314,7 +319,7 @@ module rdx_unpack (
         pointer       <= chosen_next;
         pointer_hot   <= WORD'(1) << chosen_next;
       end
-      unique case (1'b1)
+      (* parallel_case *) case (1'b1)
         shift[1]: begin
           word_base <= word_base + 10'd1;
           remaining <= remaining - 10'd1;
@@ -340,7 +345,7 @@ module rdx_unpack (
   assign field     = 66'(near_bits >> pointer);
 
   always_comb begin
-    unique case (field[1:0])
+    (* parallel_case *) case (field[1:0])
       HEAD_8:  delta = {24'd0, field[41:34]};
       HEAD_16: delta = {16'd0, field[49:34]};
       default: delta = field[65:34];
@@ -445,7 +450,7 @@ module rdx_unpack (
     if (!rst_n || start)
       counted <= '0;
     else
-      unique case (1'b1)
+      (* parallel_case *) case (1'b1)
         shift[0]: counted <= counted_wide[2:0];
         shift[1]: counted <= counted_wide[3:1];
         default:  counted <= counted_wide[4:2];
