@@ -300,10 +300,13 @@ report-top: place-top
 	@$(PYTHON) scripts/worst_paths.py $(TOP)/reports/4_place_setup_paths.rpt > $(TOP)/reports/4_place_worst_units.txt
 	@head -21 $(TOP)/reports/4_place_worst_units.txt
 
-# The README's picture of the placed top.
-.PHONY: picture-top
+# Pictures of the placed and the routed top (the README's).
+.PHONY: picture-top picture-top-final
 picture-top: place-top
 	@openroad -no_splash -python -exit scripts/layout_picture.py $(TOP)/4_place.odb runs/agate_rdx_place.png
+
+picture-top-final: final-top
+	@openroad -no_splash -python -exit scripts/layout_picture.py $(TOP)/6_final.odb runs/agate_rdx_final.png
 
 # ================================================================ continuous integration
 .PHONY: ci ci-model ci-signoff ci-flow

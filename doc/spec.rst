@@ -538,6 +538,17 @@ partition is routed with setup and hold met. A later change of the RTL needs a
 reason from a report, a review or a failing test, and the same review as the
 plan.
 
+One change has been made since, in commit ff0832e: the eight ``unique case``
+statements of ``rdx_grp_read`` and ``rdx_unpack`` carry ``(* parallel_case
+*)`` instead. The reason is a failing test: the top's gate-level runs
+simulate the partitions as RTL from random values and from all ones, and the
+unique-case check on ``u_read``'s one-hot selector failed at time 0 in every
+run, before reset had acted (run t08). The attribute gives synthesis the
+same semantics, and the synthesized partition and top netlists are
+byte-identical to those of 5125eb4, so the layouts stand. What is lost is the
+simulation check that those selectors stay one-hot; the benches' output
+checks remain.
+
 The outlines that 53% partition utilization gives are given below. They are
 taken from the placed runs g09 and t04 and may join the locked limits as goals.
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# layout_picture.py : placed layout as a small PNG, colored by unit
+# layout_picture.py : placed or routed layout as a small PNG, colored by unit
 # ----------------------------------------------------------------------------
 # Run under OpenROAD's Python: openroad -python -exit scripts/layout_picture.py DB PNG
 
@@ -16,6 +16,9 @@ BLOCK = (200, 200, 200)
 EDGE = (60, 60, 60)
 MACRO = (40, 60, 140)
 OTHER = (120, 120, 120)
+CLOCK = (0, 0, 0)
+SKIP = ("TAPCELL", "FILLER", "DECAP")
+CLOCK_NAMES = ("clkbuf", "delaybuf", "clk_reg", "clkload")
 UNITS = {
     "u_router": (230, 120, 20),
     "u_merge": (30, 150, 60),
@@ -69,10 +72,16 @@ def main():
             fill(inst.getBBox(), color, outline=True)
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or not inst.isPlaced() or master.getName().startswith("TAPCELL"):
+        if master.isBlock() or not inst.isPlaced() or master.getName().startswith(SKIP):
+            continue
+        if inst.getName().startswith(CLOCK_NAMES):
             continue
         unit = inst.getName().split("/")[0]
         fill(inst.getBBox(), UNITS.get(unit, OTHER))
+    # Clock tree buffers are drawn last, in black, over the logic.
+    for inst in block.getInsts():
+        if inst.getName().startswith(CLOCK_NAMES) and inst.isPlaced():
+            fill(inst.getBBox(), CLOCK)
 
     write_png(sys.argv[2], pixels, WIDTH, height)
     print(f"layout_picture: {sys.argv[2]} ({WIDTH} x {height})")
