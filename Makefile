@@ -175,7 +175,10 @@ route-top: cts-top
 	    --outputs $(TOP)/6_route.odb $(TOP_RUN) \
 	    -- $(OPENROAD) flow/lib/stage_route.tcl
 
-# Repair on the extracted routed top, then an incremental route.
+# Repair on the extracted routed top, then an incremental route. Not in
+# the path to final-top: on the routed top of run t09 its detailed route
+# stopped with "checkConnectivity break, net scan_in[6]" and a crash after
+# 63 hold cells, 135 buffers and 420 rerouted nets (runs/t09.rst).
 eco-top: route-top
 	@$(STAGE) --name $(TOP)/eco --log $(TOP)/logs/6_eco.log \
 	    --inputs $(TOP)/6_route.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
@@ -183,11 +186,11 @@ eco-top: route-top
 	    --outputs $(TOP)/6_eco.odb $(TOP_RUN) \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 
-final-top: eco-top final-group
+final-top: route-top final-group
 	@$(STAGE) --name $(TOP)/final --log $(TOP)/logs/6_final.log \
-	    --inputs $(TOP)/6_eco.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
+	    --inputs $(TOP)/6_route.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
 	             flow/lib/stage_finish.tcl \
-	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_eco \
+	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) \
 	    -- $(OPENROAD) flow/lib/stage_finish.tcl
 
 views-top: final-top

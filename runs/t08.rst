@@ -23,11 +23,37 @@ Results of the checks that decided the next steps:
                       slew/func/TT: 105.59 ps (at most 60), u_merge/read_ptr[1][2]$_SDFF_PN0_/CLK;
                       2 of 9198 pins over
    PASS  power        3 of 3 items passed
+   FAIL  gatesim      0 of 24 items passed
+                      [0] %Error: rdx_grp_read.sv:167: Assertion failed in agate_rdx_tb.dut.u_u_group0.u_read:
+                      unique case, but multiple matches found for '1'h1'
+   FAIL  ir           drop/VSS: 10.365 % (at most 2), 72.6 mV at hold23311 (2.457, 116.64)
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  mutants      2 of 2 items passed
+   ERROR record       runs/signoff.csv has no row for agate_rdx
+   SIGNOFF FAIL agate_rdx (not signed off): 24 passed; failed: gatesim, ir, slack, clocks, electrical, record
+
+Power at TT on the workload was 192.5 mW (estimate, abstract SRAM models).
+The whole run took 6,474 s at low priority.
 
 The route stage repairs on estimated parasitics, so the long nets that the
 detailed route took round the partitions kept their placement buffers: three
 scan inputs whose pins lie on the south edge under ``u_group0`` reach
 ``u_group1`` through one BUFx3 driving 71 fF and about 570 ps of wire.
+
+The gate-level runs simulate the partitions as RTL from random values and
+from all ones; a ``unique case`` on ``u_read``'s one-hot selector failed its
+check at time 0, before reset had acted. An ``$assertoff`` at time 0 in the
+bench did not help, since Verilator settles the combinational logic before
+any initial block runs. The RTL change of commit ff0832e (``parallel_case``,
+the same synthesized netlists) followed; the partition's bench and
+gate-level runs pass on it.
+
+The VSS drop lies on the two rails at the spine's edges, y = 116.64 um and
+153.36 um (877 cells above 20 mV), next to the halos of the partitions. In
+the power-grid database the spine's VSS M5 straps run from y = 117.157 to
+152.843 um, so 40 vias reach each of those two rails against 187 on the
+next rails in; the rails are fed along their length from few points.
 
 Two flops of the ungated register tree hang on trunk nets of that tree
 (``clknet_2_1_0_clk_regs`` with 14 loads, ``clknet_2_3_0_clk_regs``), which
