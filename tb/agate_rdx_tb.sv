@@ -286,11 +286,17 @@ module agate_rdx_tb;
 
   assign core_in_reset = !core_sync[1];
 
-  // Outputs are judged only once the power-up reset has acted.
+  // Outputs are judged only once the power-up reset has acted. From an
+  // arbitrary start (the gate-level runs start from random values), the
+  // synchronizers assert their level by the second clk edge, the first
+  // clk_reg edge after that samples it comes within two more clk edges
+  // (edge Ea of the Agate-RDX specification, section 7.2), and the gated
+  // outputs follow that edge. Judging starts after the sixth clk edge, one
+  // edge later than the last of those.
   bit checks_on = 1'b0;
 
   initial begin
-    repeat (3)
+    repeat (6)
       @(posedge clk);
     checks_on = 1'b1;
   end
