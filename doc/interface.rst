@@ -286,3 +286,26 @@ zero that beat is an end marker and carries no record. Otherwise it is the
 flagged record, which carries the last good timestamp and state. In a
 display-only pass the ``rec_`` port stays idle, and in a listing-only pass the
 ``slice_`` port stays idle.
+
+6. Hand-off views
+=================
+
+``make views-group`` and ``make views-top`` write each level's views from its
+final database, each timing view in a session of its own with one corner
+loaded, from the functional SDC without its port driver:
+
+==============================================  ==========================================
+File                                            Contents
+==============================================  ==========================================
+``build/<level>/6_final.gds``                   layout; the top's holds the partitions'
+``build/<level>/abstract/<level>.lef``          abstract (pins and obstructions)
+``build/<level>/abstract/<level>_SS.lib``       timing model at SS (likewise TT, FF)
+``build/<level>/views/<level>.v``               final netlist
+``build/<level>/views/<level>_SS.spef``         extraction (one set of RC rules for all
+                                                corners)
+``build/<level>/views/<level>.sdc``             the functional SDC as the tool wrote it
+==============================================  ==========================================
+
+The tile SRAMs have no layout in the kit and stay black boxes in the top's
+GDS. The views of run t09 are of a top that is not signed off (see the
+README's open items).

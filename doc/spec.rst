@@ -529,6 +529,41 @@ within 600 ps at SS less the partition's own insertion, which leaves about 327
 ps to a partition's ``clk`` pin. The northeast partition (``u_group3``) and the
 merge in the east column are the far ends.
 
+The routed top (run t09) was measured by ``make clock-report``, which times
+both levels' final netlists flat with their extractions, one corner a
+session, from the ``clk`` pin to every register and SRAM clock pin:
+
+======  ==================  ===========  ====================================
+Corner  ``clk`` (ps)        Skew (ps)    ``clk_reg`` (ps), skew
+======  ==================  ===========  ====================================
+SS      448.1 to 626.8      178.7        up to 574.9, 39.2
+TT      332.3 to 480.5      148.2        up to 434.8, 27.8
+FF      270.8 to 399.7      128.9        up to 358.4, 22.4
+======  ==================  ===========  ====================================
+
+At SS the northeast partition's SRAMs are clocked at 529 to 536 ps, the
+merge's flops at 542.7 to 606.5 ps (mean 581.0), and the latest sink is the
+north tile SRAM (``u_col_asm/u_tile1``) at 626.8 ps; the earliest is a
+column-assembler flop (``write_data[186]``). The insertion at SS (600
+ps) and the skew (100 ps) are missed; ``clk_reg`` meets its 700 ps.
+
+8.5 Top back end
+----------------
+
+The top is routed on the partition's routed views. Its route stage repairs
+slew, setup and hold on estimated parasitics after a first global route,
+legalizes the repair cells within 100 um and routes again, because repair on
+global-route parasitics stopped in legalization (DPL-0036) on the first
+routed top. Long nets that the detailed route takes round the partitions are
+then under-buffered: in run t09 three scan inputs miss setup by up to 446.7
+ps and 297 pins exceed the 150 ps slew limit at SS.
+
+An ECO stage (``make eco-top``) repairs those on the extracted routed
+database and routes incrementally. It is not yet in the path to the final
+database, because its incremental route failed on the top (run t09). The
+next pass also needs the spine's VSS straps to reach the rails at the
+spine's edges (10.4% static drop there, run t09).
+
 9. RTL freeze and outlines
 ==========================
 
