@@ -29,7 +29,10 @@ counts above, so every stage stamp carries the same settings:
    later stage was kept except ``final-top`` and ``views-top``, whose inputs
    had changed. Both sign-off runs and the project's checks followed.
 
-Each kept stage's inputs hash to the same content at f5f5317, so the folder
+While the project's checks of that make run were going (from scan-shift-top
+on), the clone was moved on to commit caa66f4, which changes only the top
+bench, the list of open items and the recorded figures; none of those is an
+input of the checks. Each kept stage's inputs hash to the same content at f5f5317, so the folder
 holds what a single run from an empty ``build/`` at f5f5317 would give. The
 flow repeats exactly: the partition's final DEF and FF view are byte-identical
 to those of run g16 (signed off in g20), and the top's final DEF to that of
