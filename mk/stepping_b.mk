@@ -15,7 +15,8 @@ B_CHECKS  := check-group-b check-top-b scan-shift-group-b scan-shift-top-b flat-
              layout-metrics-b ir-sum-b
 
 .PHONY: b-sources eco-group-b final-group-b views-group-b eco-top-b final-top-b views-top-b \
-        signoff-group-b signoff-top-b signoff-b $(B_CHECKS) stepping-b-selftest handoff handoff-a handoff-b
+        signoff-group-b signoff-top-b signoff-b $(B_CHECKS) stepping-b-selftest handoff handoff-a handoff-b \
+        handoff-group-a handoff-top-a handoff-group-b handoff-top-b
 
 # ================================================================ sources
 # RTL and test changes of the B stepping stand as patches in eco/, applied
@@ -289,26 +290,37 @@ stepping-b-selftest:
 # of the same mode from its own folder, so both are handed off.
 HANDOFF := build/handoff
 
+# The folder is filled under a temporary name and renamed when every file is
+# in, so that a failed hand-off leaves nothing under the delivery name.
 define handoff_level
-	@folder=$(HANDOFF)/$(1)_$(2); rm -rf $$folder; mkdir -p $$folder; \
+	@folder=$(HANDOFF)/$(1)_$(2); partial=$$folder.partial; \
+	rm -rf $$folder $$partial; mkdir -p $$partial || exit 1; \
 	for file in $(3)/6_final.gds $(3)/6_final.v $(3)/abstract/$(2).lef \
 	            $(foreach corner,SS TT FF,$(3)/abstract/$(2)_$(corner).lib $(3)/views/$(2)_$(corner).spef) \
 	            $(foreach mode,$(4),flow/$(2)/$(mode).sdc); do \
-	  [ -f $$file ] || { echo "handoff: $$file is missing"; exit 1; }; \
-	  cp $$file $$folder/; \
+	  [ -f $$file ] || { echo "handoff: $$file is missing"; rm -rf $$partial; exit 1; }; \
+	  cp $$file $$partial/ || { echo "handoff: cannot copy $$file"; rm -rf $$partial; exit 1; }; \
 	done; \
-	mv $$folder/6_final.gds $$folder/$(2).gds; \
-	mv $$folder/6_final.v $$folder/$(2).v; \
-	(cd $$folder && sha256sum * > SHA256SUMS); \
+	mv $$partial/6_final.gds $$partial/$(2).gds && mv $$partial/6_final.v $$partial/$(2).v && \
+	(cd $$partial && sha256sum * > SHA256SUMS) && mv $$partial $$folder || \
+	  { echo "handoff: $$folder not written"; rm -rf $$partial; exit 1; }; \
 	echo "handoff: $$folder, $$(ls $$folder | wc -l) files"
 endef
 
-handoff-a: views-group views-top
+# Each level has its own target, so the partition is handed off as soon as
+# its views exist.
+handoff-group-a: views-group
 	$(call handoff_level,a,rdx_group,$(GROUP),func shift)
+
+handoff-top-a: views-top
 	$(call handoff_level,a,agate_rdx,$(TOP),func shift)
 
-handoff-b: views-group-b views-top-b
+handoff-group-b: views-group-b
 	$(call handoff_level,b,rdx_group,$(GROUP_B),func shift func_b shift_b)
+
+handoff-top-b: views-top-b
 	$(call handoff_level,b,agate_rdx,$(TOP_B),func shift func_b shift_b)
 
+handoff-a: handoff-group-a handoff-top-a
+handoff-b: handoff-group-b handoff-top-b
 handoff: handoff-a handoff-b
