@@ -209,10 +209,14 @@ route-top: grt-top
 # it. ECO_FROM and ECO_STAGE name the input and output databases,
 # ECO_VARIANT=b reads flow/<level>/func_b.sdc in place of func.sdc, and
 # ECO_STEPS names a Tcl file that the stage sources ahead of its repairs.
+# The top's round first balances its clock leaves on the extraction and
+# takes out the route stage's hold cells that it no longer needs.
 ECO_FROM    ?= 6_route
 ECO_STAGE   ?= 6_eco
 ECO_VARIANT ?=
 ECO_STEPS   ?=
+TOP_ECO_STEPS ?= flow/agate_rdx/eco_steps.tcl
+TOP_ECO_FILES := flow/agate_rdx/eco_clock_balance.tcl flow/agate_rdx/eco_hold_trim.tcl
 ECO_SDC     := func$(if $(ECO_VARIANT),_$(ECO_VARIANT)).sdc
 ECO_RUN     := ECO_FROM=$(ECO_FROM) ECO_STAGE=$(ECO_STAGE) ECO_VARIANT=$(ECO_VARIANT)
 
@@ -236,8 +240,8 @@ eco-top: route-top
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 	@$(STAGE) --name $(TOP)/$(ECO_STAGE) --log $(TOP)/logs/$(ECO_STAGE).log \
 	    --inputs $(TOP)/$(ECO_FROM).odb $(TOP)/$(ECO_STAGE)_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/$(ECO_SDC) $(ECO_STEPS) \
-	    --outputs $(TOP)/$(ECO_STAGE).odb $(TOP_RUN) $(ECO_RUN) ECO_STEPS=$(ECO_STEPS) \
+	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/$(ECO_SDC) $(TOP_ECO_STEPS) $(TOP_ECO_FILES) \
+	    --outputs $(TOP)/$(ECO_STAGE).odb $(TOP_RUN) $(ECO_RUN) ECO_STEPS=$(TOP_ECO_STEPS) \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 
 # The top finishes its ECO database, the last repair on extracted

@@ -595,13 +595,35 @@ TT      up to 421.5         123.1        up to 378.1, 27.5
 FF      up to 357.2         112.2        up to 309.8, 21.7
 ======  ==================  ===========  ====================================
 
-Insertion now meets its 600 ps at every corner, and skew does not. The
-register tree is about 40 ps slower on the extraction than on its placement
-estimate, while the partition branch is not, so the partitions' flops (396.6
-to 452.2 ps at SS) arrive before the top's registers (437.3 to 536.1 ps). The
-partition branch is therefore to be balanced about 40 ps later than the
-placement estimate gives, and the late gated leaves of the column assembler
-need a shorter path.
+Insertion now meets its 600 ps at every corner, and skew does not. On the
+extraction, every leaf of that run arrived 29.5 ps earlier than on placement
+parasitics on average, with a spread of 16.7 ps between leaves, and the
+partition pins about 40 ps earlier (189.5 and 198.4 ps). The 50 ps window
+therefore became 99 ps, and the partitions' flops (396.6 to 452.2 ps at SS)
+arrived before the top's registers (437.3 to 536.1 ps). Global-route
+parasitics came no closer to the extraction (a spread of 14.4 ps), so a
+window set before routing cannot be tighter than about 100 ps.
+
+The tree is therefore balanced a second time on the extraction of the routed
+top, as the first step of its ECO round, before hold is repaired. The target
+is the mean arrival of the ``clk`` register and SRAM sinks at SS (472.5 ps in
+run t11), and the step works in this order:
+
+1. A tree net whose loads see more than 60 ps of slew has its driver upsized
+   (clock gates up to ICGx5, buffers up to BUFx16f). Loads still over the
+   limit get a BUFx12f halfway between the driver and their centre. The
+   leaves behind such a repeater are left as they are in that round, because
+   the wire up to the repeater is only timed once it is routed.
+2. Every other leaf driver takes the buffer size (BUFx2 to BUFx16f) that
+   brings its sinks nearest the target with their slew at most 70 ps at SS,
+   which keeps the clock pins under 60 ps at TT. A leaf still more than 15
+   ps early gets a BUFx4 in front of its driver, and is sized again.
+3. Each partition branch gets BUFx4 delay buffers in front of its BUFx12f
+   until its pins are reached at most 10 ps before the target less 250 ps.
+
+In the same session, the route stage's hold cells whose own delay is below
+the hold slack behind them less 15 ps are taken out, one cell of a chain at
+a time, because they were placed against the placement estimate's arrivals.
 8.5 Top back end
 ----------------
 

@@ -23,7 +23,7 @@ SLVT_PCT = 35.0
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
-HOLD_BUFFER = re.compile(r"(^|/)hold\d+$")
+HOLD_BUFFER = re.compile(r"(^|/)(eco_)?hold_?\d+$")
 PARTITION = "rdx_group"
 
 

@@ -86,9 +86,32 @@ proc eco_signatures {} {
 
 # A delay cell in front of each endpoint that still misses the hold margin,
 # where its setup slack leaves room for the cell. The pins are register data
-# and scan inputs and the inputs of SRAMs and partitions.
+# and scan inputs and the inputs of SRAMs and partitions. The cell is the
+# smallest whose delay at FF covers the shortfall, because a larger cell
+# gives more delay per area than a chain of HB1xp67. Delays are at a light
+# load, FF and SS, in ps.
 set ::eco_hold_count 0
-proc eco_hold_endpoints {margin reserve cell} {
+set ::eco_hold_cells {
+    HB1xp67_ASAP7_75t_R 12 25
+    HB2xp67_ASAP7_75t_R 18 40
+    HB3xp67_ASAP7_75t_R 25 55
+    HB4xp67_ASAP7_75t_R 33 75
+}
+proc eco_hold_cell {shortfall setup reserve} {
+    set chosen ""
+    foreach {cell fast slow} $::eco_hold_cells {
+        if {$setup ne "INF" && $setup < $reserve + $slow - 25} {
+            break
+        }
+        set chosen $cell
+        if {$fast >= $shortfall} {
+            break
+        }
+    }
+    return $chosen
+}
+
+proc eco_hold_endpoints {margin reserve} {
     set block [ord::get_db_block]
     set pins [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SI]]
     foreach inst [$block getInsts] {
@@ -109,7 +132,8 @@ proc eco_hold_endpoints {margin reserve cell} {
             continue
         }
         set setup [get_property $pin slack_max]
-        if {$setup ne "INF" && $setup < $reserve} {
+        set cell [eco_hold_cell [expr {$margin - $hold}] $setup $reserve]
+        if {$cell eq ""} {
             incr skipped
             continue
         }
@@ -152,11 +176,14 @@ proc eco_lock_unchanged {cells} {
 }
 
 # ================================================================ snapshot
-set cells [dict create]
+# The step file runs at global level, so the snapshot's names are the
+# stage's own. A step's "set before" once made every net of the top read
+# as changed.
+set eco_cells_before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+    dict set eco_cells_before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
 }
-set before [eco_signatures]
+set eco_nets_before [eco_signatures]
 
 global_route -start_incremental
 
@@ -185,7 +212,7 @@ foreach pattern $clock_hold_cells {
     unset_dont_use [get_lib_cells */$pattern]
 }
 for {set round 0} {$round < 3} {incr round} {
-    if {[eco_hold_endpoints $eco_hold_margin 100 HB1xp67_ASAP7_75t_R] == 0} {
+    if {[eco_hold_endpoints $eco_hold_margin 100] == 0} {
         break
     }
 }
@@ -199,7 +226,7 @@ repair_timing -setup -setup_margin $clock_setup_margin
 report_worst_paths ${eco_stage}_repaired 10
 
 # Only new and resized cells move.
-set locked [eco_lock_unchanged $cells]
+set locked [eco_lock_unchanged $eco_cells_before]
 detailed_placement -max_displacement {100 100}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -211,7 +238,7 @@ set block [ord::get_db_block]
 set after [eco_signatures]
 set touched {}
 dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    if {![dict exists $eco_nets_before $name] || [dict get $eco_nets_before $name] ne $pins} {
         set net [$block findNet $name]
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -220,7 +247,7 @@ dict for {name pins} $after {
         lappend touched $name
     }
 }
-puts "eco: [llength $touched] nets rerouted, [expr {[llength [$block getInsts]] - [dict size $cells]}] cells added"
+puts "eco: [llength $touched] nets rerouted, [expr {[llength [$block getInsts]] - [dict size $eco_cells_before]}] cells added"
 global_route -end_incremental -congestion_report_file $out/reports/${eco_stage}_congestion.rpt
 
 # Read back from the database, a routed clock net is checked against its
@@ -244,19 +271,50 @@ set route_end_iter [eco_setting ECO_ROUTE_END_ITER ""]
 if {$route_end_iter ne ""} {
     lappend route_options -droute_end_iter $route_end_iter
 }
-detailed_route -output_drc $out/reports/${eco_stage}_drc.rpt -output_maze $out/reports/${eco_stage}_maze.log \
-    -drc_report_iter_step 1 -verbose 1 {*}$route_options
-check_antennas -report_file $out/reports/${eco_stage}_antennas.rpt
-
-set markers 0
-set report [open $out/reports/${eco_stage}_drc.rpt]
-while {[gets $report line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-        incr markers
+proc eco_markers {report} {
+    set count 0
+    set nets {}
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            if {$name ni $nets} {
+                lappend nets $name
+            }
+        }
     }
+    close $handle
+    return [list $count $nets]
 }
-close $report
-puts "eco: $markers DRC markers after the detailed route"
+
+# Markers left by the router are retried once on the nets that carry them,
+# without their rule and wires. In the first ECO of the top's rebuilt tree,
+# the double-width trunk wires of two rerouted clock nets kept 12 "Rect
+# Only" markers at their jogs on M5 for 30 iterations.
+for {set attempt 0} {1} {incr attempt} {
+    detailed_route -output_drc $out/reports/${eco_stage}_drc.rpt -output_maze $out/reports/${eco_stage}_maze.log \
+        -drc_report_iter_step 1 -verbose 1 {*}$route_options
+    lassign [eco_markers $out/reports/${eco_stage}_drc.rpt] markers marked
+    puts "eco: $markers DRC markers after the detailed route, on [llength $marked] nets"
+    if {$markers == 0 || $attempt > 0} {
+        break
+    }
+    foreach name $marked {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        $net setNonDefaultRule NULL
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: routing again without the rule and wires of [join $marked {, }]"
+}
+check_antennas -report_file $out/reports/${eco_stage}_antennas.rpt
 if {$markers > 0} {
     error "eco: $markers DRC markers left"
 }
