@@ -7,9 +7,13 @@ TOP_B     := build/agate_rdx_b
 B_SOURCES := build/stepping_b/sources
 B_ROOT    := build/stepping_b/root
 B_STEPS   ?= flow/lib/eco_clock_resize.tcl
-# Sign-off read the partition's first B round 11.8 ps worse than the ECO
-# session's 5 ps hold margin at FF (run g23), so B takes 20 ps.
-B_HOLD_MARGIN ?= 20
+# The slew repair after the hold cells splits register outputs and speeds up
+# their scan legs, and the ECO session reads a split net with its old wire:
+# such legs ended 5 to 10 ps under the session's figure in run g24, the other
+# endpoints of run g23 within 4.1 ps. With 10 ps, hold at FF ended at +8.9 ps.
+# At 20 ps the session placed 4,544 delay cells, about 13% of the cell area
+# against the 10% limit.
+B_HOLD_MARGIN ?= 10
 B_PATCHES := $(sort $(wildcard eco/*.patch))
 B_CHECKS  := check-group-b check-top-b scan-shift-group-b scan-shift-top-b flat-timing-b clock-report-b \
              layout-metrics-b ir-sum-b

@@ -205,17 +205,19 @@ if {$eco_steps ne ""} {
 # this database read the same to 0.1 ps. A delay cell goes in front of each
 # endpoint under the margin with 100 ps of setup to spare, in up to three
 # rounds (63 cells on the routed top of run t07 at 5 ps, leaving -1.4 ps on
-# one input port path with no setup room). The margin is 10 ps, because
-# sign-off read the B partition 11.8 ps worse than a 5 ps margin at FF on
-# two scan inputs (run g23).
+# one input port path with no setup room).
+proc eco_hold_rounds {margin} {
+    for {set round 0} {$round < 3} {incr round} {
+        if {[eco_hold_endpoints $margin 100] == 0} {
+            break
+        }
+    }
+}
+
 foreach pattern $clock_hold_cells {
     unset_dont_use [get_lib_cells */$pattern]
 }
-for {set round 0} {$round < 3} {incr round} {
-    if {[eco_hold_endpoints $eco_hold_margin 100] == 0} {
-        break
-    }
-}
+eco_hold_rounds $eco_hold_margin
 report_checks -path_delay min -group_path_count 10 -digits 1 > $out/reports/${eco_stage}_hold_cells.rpt
 
 # Then slew, capacitance and setup. Their nets are timed from the wire load
@@ -223,6 +225,16 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $out/reports/${ec
 # extraction at the end of the stage gives the real ones.
 repair_design
 repair_timing -setup -setup_margin $clock_setup_margin
+
+# Hold again after the slew repair. repair_design buffers the heavy side of
+# a register output and leaves the scan leg alone on a light net, whose
+# arrival is then earlier: in run g23 eight register inputs lost 13 to 24 ps
+# so, and two scan inputs missed at sign-off. The session still times the
+# split net with its old extracted wire (3.8 fF on u_read/_0349_ against
+# 0.4 fF once routed), so it reads such a leg 5 to 10 ps late (run g24), and
+# the hold margin has to cover that.
+eco_hold_rounds $eco_hold_margin
+report_checks -path_delay min -group_path_count 10 -digits 1 > $out/reports/${eco_stage}_hold_cells_repaired.rpt
 report_worst_paths ${eco_stage}_repaired 10
 
 # Only new and resized cells move.
@@ -256,14 +268,95 @@ global_route -end_incremental -congestion_report_file $out/reports/${eco_stage}_
 # spacing markers beside the clock roots, and ripping those nets up stopped
 # the route on a pin without access point (DRT-1231). The rule is taken off
 # every net that keeps its wires, and the shapes stay as routed.
-set relaxed 0
+set relaxed [dict create]
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+        dict set relaxed [$net getName] [$net getNonDefaultRule]
         $net setNonDefaultRule NULL
-        incr relaxed
     }
 }
-puts "eco: non-default rule taken off $relaxed routed nets"
+puts "eco: non-default rule taken off [dict size $relaxed] routed nets"
+
+# Nets to rip up after DRT-1231: every signal net on the cells named, the
+# clock net only on the pin named, and the nets of the markers beside those
+# cells in the route's last report.
+proc eco_access_nets {pin_names report} {
+    set block [ord::get_db_block]
+    set nets {}
+    set boxes {}
+    foreach name $pin_names {
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$slash < 0 || $inst eq "NULL"} {
+            set bterm [$block findBTerm [regsub {^PIN/} $name {}]]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                error "eco: DRT-1231 names $name, which is no pin of the database"
+            }
+            lappend nets [$bterm getNet]
+            continue
+        }
+        set pin [string range $name [expr {$slash + 1}] end]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $pin} {
+                continue
+            }
+            lappend nets $net
+        }
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    if {$report eq ""} {
+        return [lsort -unique $nets]
+    }
+    set dbu  [$block getDbUnitsPerMicron]
+    set halo [expr {$dbu * 1.0}]
+    set srcs {}
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*srcs:\s*(.*)$} $line -> srcs]} {
+            continue
+        }
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            continue
+        }
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$x0 * $dbu > $bx1 + $halo || $x1 * $dbu < $bx0 - $halo
+                || $y0 * $dbu > $by1 + $halo || $y1 * $dbu < $by0 - $halo} {
+                continue
+            }
+            foreach source [split [string trim $srcs]] {
+                if {![regexp {^net:(.+)$} $source -> net_name]} {
+                    continue
+                }
+                set net [$block findNet $net_name]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+                    lappend nets $net
+                }
+            }
+        }
+    }
+    close $handle
+    return [lsort -unique $nets]
+}
+
+# The newest per-iteration marker report that the stopped route wrote.
+proc eco_route_report {prefix since} {
+    set newest ""
+    set newest_time $since
+    foreach file [glob -nocomplain $prefix-*.rpt] {
+        if {[file mtime $file] >= $newest_time} {
+            set newest $file
+            set newest_time [file mtime $file]
+        }
+    }
+    return $newest
+}
 
 # ECO_ROUTE_END_ITER stops the router early, for a quick look at a change.
 set route_options {}
@@ -271,6 +364,7 @@ set route_end_iter [eco_setting ECO_ROUTE_END_ITER ""]
 if {$route_end_iter ne ""} {
     lappend route_options -droute_end_iter $route_end_iter
 }
+
 proc eco_markers {report} {
     set count 0
     set nets {}
@@ -289,13 +383,77 @@ proc eco_markers {report} {
     return [list $count $nets]
 }
 
+# On the routed block the router can stop with DRT-1231 (a pin without
+# access point) on a net that the ECO did not touch. The wires of the nets
+# on and beside that cell are then destroyed too, and the route runs again,
+# at most ECO_ROUTE_RETRIES times. Those nets keep their guides from the
+# route stage, because the incremental global route reroutes only nets whose
+# pins changed. The router keeps its own copy of the design between runs,
+# with the stopped run's routes in it, so pin_access rebuilds that copy from
+# the database before each retry.
+proc eco_route {options} {
+    global out eco_stage relaxed
+    set retries [eco_setting ECO_ROUTE_RETRIES 3]
+    set command [list detailed_route -output_drc $out/reports/${eco_stage}_drc.rpt \
+        -output_maze $out/reports/${eco_stage}_maze.log -drc_report_iter_step 1 -verbose 1 {*}$options]
+    set ripped {}
+    for {set retry 0} {1} {incr retry} {
+        set started [clock seconds]
+        if {![catch {tee -variable route_log $command} message]} {
+            break
+        }
+        if {![string match *DRT-1231* $message]} {
+            error $message $::errorInfo $::errorCode
+        }
+        set pin_names [lsort -unique [lmap {match name} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+            set name
+        }]]
+        if {$pin_names eq ""} {
+            error "eco: DRT-1231 without a pin name in the router's output"
+        }
+        if {$retry == $retries} {
+            error "eco: DRT-1231 on [join $pin_names {, }] after $retries retries"
+        }
+
+        set report [eco_route_report $out/reports/${eco_stage}_drc.rpt $started]
+        set nets [eco_access_nets $pin_names $report]
+        global_route -start_incremental
+        set names {}
+        set unguided {}
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            if {[dict exists $relaxed [$net getName]]} {
+                $net setNonDefaultRule [dict get $relaxed [$net getName]]
+                dict unset relaxed [$net getName]
+            }
+            if {[llength [$net getGuides]] == 0} {
+                lappend unguided [$net getName]
+            }
+            lappend names [$net getName]
+        }
+        global_route -end_incremental
+        if {$unguided ne ""} {
+            error "eco: no route guides on [join $unguided { }]"
+        }
+        lappend ripped {*}$names
+        puts "eco: DRT-1231 on [join $pin_names {, }], retry [expr {$retry + 1}] of $retries,\
+            wires destroyed on [llength $names] nets: [join $names { }]"
+        pin_access
+    }
+    if {$retry > 0} {
+        puts "eco: routed after $retry retries, [llength [lsort -unique $ripped]] nets ripped up for DRT-1231"
+    }
+}
+
 # Markers left by the router are retried once on the nets that carry them,
 # without their rule and wires. In the first ECO of the top's rebuilt tree,
 # the double-width trunk wires of two rerouted clock nets kept 12 "Rect
 # Only" markers at their jogs on M5 for 30 iterations.
 for {set attempt 0} {1} {incr attempt} {
-    detailed_route -output_drc $out/reports/${eco_stage}_drc.rpt -output_maze $out/reports/${eco_stage}_maze.log \
-        -drc_report_iter_step 1 -verbose 1 {*}$route_options
+    eco_route $route_options
     lassign [eco_markers $out/reports/${eco_stage}_drc.rpt] markers marked
     puts "eco: $markers DRC markers after the detailed route, on [llength $marked] nets"
     if {$markers == 0 || $attempt > 0} {
