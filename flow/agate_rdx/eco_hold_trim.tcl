@@ -53,7 +53,8 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
 
     # The loads move to the cell's input net in the database. The resizer's
     # remove_buffers merges the two nets' global routes, which stops with
-    # GRT-0703 on routes that came from detailed wires.
+    # GRT-0703 on routes that came from detailed wires. The emptied output
+    # net stays until the ECO stage's incremental route has ended.
     foreach name $chosen {
         set inst [[ord::get_db_block] findInst $name]
         set input_net [[$inst findITerm A] getNet]
@@ -65,7 +66,6 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
             }
         }
         odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output_net
     }
     incr trim_total [llength $chosen]
 }

@@ -262,6 +262,18 @@ dict for {name pins} $after {
 puts "eco: [llength $touched] nets rerouted, [expr {[llength [$block getInsts]] - [dict size $eco_cells_before]}] cells added"
 global_route -end_incremental -congestion_report_file $out/reports/${eco_stage}_congestion.rpt
 
+# Nets that a step emptied are destroyed only now. The global router keeps
+# every changed net in a list of its own until the incremental route ends,
+# and it crashed on a destroyed one there (signal 11 in updateDirtyRoutes).
+set emptied 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        incr emptied
+    }
+}
+puts "eco: $emptied empty nets removed"
+
 # Read back from the database, a routed clock net is checked against its
 # non-default rule (double spacing) at the cell pins, which the route
 # stage's own pass had accepted. On the unchanged partition that gave 339
