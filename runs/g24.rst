@@ -169,3 +169,15 @@ Not run or not checked
   replaced by planted faults, the merged stage inserted the same 743, 11
   and 1 delay cells and rerouted the same 1,598 nets. Its route, views and
   sign-off were not run, and the next ``make`` reruns the B ECO stage.
+
+Rebuilt in the project's build folder
+-------------------------------------
+
+``make views-group-b`` and ``make signoff-group-b SIGNOFF_FLAGS=--record``
+were run again in the project's main build folder at commit 59f50c0, whose
+ECO stage also sizes its hold cells and retries marked nets. The ECO
+database and the final netlist came out byte-identical to this run's (every
+shortfall was within the HB1xp67's delay), and sign-off read the same
+figures: ``SIGNOFF PASS rdx_group_b: 29 passed``. ``check-group-b`` and
+``scan-shift-group-b`` passed again, with the hold buffers at 8.27% (2,663
+of the flow's and 755 of the ECO's, 312.3 of 3,778.3 um2).

@@ -37,16 +37,16 @@ rdx_group_b,bench_cycles,8368
 rdx_group_b,bench_first_record_latency,8
 rdx_group_b,bench_group_records_per_kcycle,1000
 rdx_group_b,bench_group_slices_per_kcycle,1000
-rdx_group_b,cell_area_um2,3737.45
+rdx_group_b,cell_area_um2,3778.32
 rdx_group_b,core_area_um2,11333.9
 rdx_group_b,die_area_um2,11798.8
 rdx_group_b,excepted_endpoints,0
 rdx_group_b,exceptions,2
-rdx_group_b,hold_slack_ns,-0.006783
-rdx_group_b,moved_cells_share,0.000292068
+rdx_group_b,hold_slack_ns,0.008896
+rdx_group_b,moved_cells_share,0.000333792
 rdx_group_b,period_ns,1
-rdx_group_b,power_mw,39.3181
-rdx_group_b,setup_slack_ns,0.02021
+rdx_group_b,power_mw,39.3591
+rdx_group_b,setup_slack_ns,0.022494
 rdx_group_b,synth_cells,20092
 rdx_group_b,timed_endpoints,19562
-rdx_group_b,wire_length_um,138697
+rdx_group_b,wire_length_um,139528

@@ -191,8 +191,9 @@ def check_databases(args):
     # ---------------------------------------------------------------- hold buffers
     cells = standard_cells(eco)
     total = sum(area_um2(eco, inst) for inst in cells)
-    flow_hold = [inst for inst in cells if HOLD_BUFFER.search(inst.getName())]
     eco_hold = [inst for inst in cells if ECO_HOLD_BUFFER.search(inst.getName())]
+    flow_hold = [inst for inst in cells
+                 if HOLD_BUFFER.search(inst.getName()) and not ECO_HOLD_BUFFER.search(inst.getName())]
     hold = sum(area_um2(eco, inst) for inst in flow_hold + eco_hold)
     print(f"note: {len(flow_hold)} hold buffers of the flow and {len(eco_hold)} of the ECO, "
           f"{hold:.1f} of {total:.1f} um2")
