@@ -37,3 +37,4 @@ t11,agate_rdx,cts,-57.3,-399.4,-72.2,,,5981.7,35074,trunk and tap around the bui
 t11,agate_rdx,grt,-8.5,-10.4,-235.3,0,,5980.9,35066,slew repair on placement parasitics (repair_design on global routes stopped with DPL-0036); setup on global routes; hold figure from the SS and FF session before hold repair; 27.5% global-route usage with no overflow
 t11,agate_rdx,route,0.0,0.0,-32.8,0,0,6787.9,42973,FF-only session after hold repair (7907 cells then RSZ-0060); detailed route 69.6 min at THREADS_TOP=10 peak 19.3 GB; 12553 markers after the first iteration and 0 after the 60th; first route killed by the kernel for memory
 t11,agate_rdx,final,-87.2,,-27.8,0,,6787.9,42973,finished from the routed database without the ECO round; sign-off --only parasitics corners slack clocks electrical ir grid: setup 4 endpoints hold 125 at FF; 2112 slew pins at SS; clock-report insertion 536.1 ps skew 139.5 ps at SS; hold buffers 11.89%; pdn-vias 0 rails short
+g24,rdx_group_b,signoff,0.0,0.0,8.9,0,0,3778.3,,B stepping ECO on g21 with hold margin 10 ps and a second hold pass after the slew repair: 755 hold cells 794 cells added 1598 nets rerouted 0 markers; SIGNOFF PASS 29 checks (rebuilt byte-identical in the project build at 59f50c0); frozen 6 of 6; cells moved 0.03%; hold buffers 8.27%; hold TT +13.4 SS +19.0 ps; setup +22.5 ps
