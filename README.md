@@ -8,41 +8,37 @@ one column per cycle at 1.0 GHz. It is built in ASAP7 as four hardened
 `rdx_group` partitions (four 256x64 SRAMs each) and the `agate_rdx` top (two
 256x256 tile SRAMs), about 109,000 cells in all.
 
-![agate_rdx routed](runs/agate_rdx_final.png)
+<img src="runs/agate_rdx_final.png" alt="agate_rdx routed, run t11" width="360">
 
-The picture shows the routed top of run t11: the four partitions in grey,
-the tile SRAMs in blue in the east column, the top's units by colour in the
-spine (router orange, merge green, column assembler red, registers purple)
-and the clock tree's buffers in black. It is made by `make
-picture-top-final` (`scripts/layout_picture.py`). `runs/agate_rdx_clock.png`
-draws the top's clock nets of the same run by part (`make clock-picture`:
-trunk red, partition branches blue, divided branch purple, tile branches
-orange, leaf-trim buffers green), `runs/agate_rdx_place.png` is the placed
-top (run t04) and `runs/rdx_group_final.png` the routed partition.
+The routed top of run t11: the four partitions in grey, the tile SRAMs in
+blue in the east column, the top's units by colour in the spine (router
+orange, merge green, column assembler red, registers purple) and the clock
+tree's buffers in black (`make picture-top-final`). `runs/agate_rdx_clock.png`
+draws its clock nets by part (`make clock-picture`), and
+`runs/rdx_group_final.png` the routed partition.
 
 The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, and the review findings with the runs that cover them are
-in `doc/design_review.rst`. Run records are in `runs/`, with the table in
+`doc/interface.rst`, the chip's integration note is `doc/integration.rst`,
+and the review findings with the runs that cover them are in
+`doc/design_review.rst`. Run records are in `runs/`, with the table in
 `runs/runs.csv`.
 
 ## Status
 
-The design is **not signed off** as a whole. The last whole sign-off runs are
-those of t09 and t10 (record `runs/t09.rst`); the top has since been rebuilt
-from its floorplan with a new clock structure, power grid and back end (run
-t11, `runs/t11.rst`), which has not had a whole sign-off run yet.
+| Level and stepping | Sign-off | Run, commit |
+|---|---|---|
+| `rdx_group`, A | **SIGNOFF PASS**, 28 checks | g21 at f5f5317 (layout of g16), repeated at a686fa4 |
+| `rdx_group`, B | **SIGNOFF PASS**, 29 checks | g24, rebuilt byte-identical at 59f50c0 |
+| `agate_rdx`, A | **not signed off** | t11 judged before its ECO round; the ECO round of t12 is below |
+| `agate_rdx`, B | **not run** | needs the closed A top |
 
-- `rdx_group`: **SIGNOFF PASS** (28 checks; run g21, the same layout and
-  figures as g20). Its B stepping's first ECO round (run g23) routes clean
-  and passes every check but hold: two scan inputs miss by up to 6.8 ps at FF
-  with B's 10 ps uncertainty.
-- `agate_rdx`: **SIGNOFF OPEN** in run t10 on the t09 layout (26 checks
-  passed; open: ir, slack, clocks, electrical). `signoff/pending` now
-  carries the t11 figures of those items. The t11 layout changes the causes of those misses: the
-  grid's rails all reach their straps, the clock is a trunk and tap around
-  the builder's register tree, the scan pins lie below their partitions and
-  hold is repaired at FF alone. Its figures so far come from the flow's own
-  sessions and from the checks named in the table below.
+The partition is signed off in both steppings. The top is not: its last
+whole sign-off run was t10 (t09 layout, SIGNOFF OPEN on ir, slack, clocks and
+electrical), its rebuilt layout t11 was judged by a partial run before its
+ECO round, and the ECO round of run t12 (clock balance on the extraction,
+hold cells trimmed and sized) had not finished its detailed route when this
+status was written. Each open item is listed under Open items, with its best
+figure and cause, and stands in `signoff/pending`.
 
 The RTL is frozen at commit 5125eb4, with one change since (commit ff0832e,
 `parallel_case` in place of `unique case`, the same synthesized netlists; see
@@ -54,92 +50,95 @@ the die-area goals of the locked limits (11,800 and 72,560 um2).
 ## Targets and results
 
 The table gives each target of the specification against the measured figure
-and the run that gave it. The t11 column is the top's t11 layout finished from
-its routed database without the ECO round, judged by `signoff run --only
-parasitics,corners,slack,clocks,electrical,ir,grid` (whose `ir` did not
-finish) and the project's `clock-report` and `layout-metrics` (record
-`runs/t11.rst`). Other sign-off figures are from the whole runs of t09
-(`build/signoff/<level>/report.json`; run t10 repeats the top's figures, and
-its `record` check compared them with those t09 recorded); "own" marks the project's checks of
-`make signoff`. Power and IR drop rest on the abstract SRAM models (5 mW per
-256x64 SRAM, 12 mW per 256x256 SRAM) and are estimates.
+of each level and stepping, with the run that gave it; the runs' commits are
+listed below the table. Sign-off figures come from `signoff run` (its
+`report.json`), "own" marks the project's checks of `make signoff`. The top's
+A figures are those of t11 finished without its ECO round (partial sign-off
+run `--only parasitics,corners,slack,clocks,electrical,ir,grid`, whose `ir`
+did not finish), except where t09 or t10 is named. B's targets differ from
+A's in hold uncertainty (10 ps) and max transition (110 ps on every net).
+Power and IR drop rest on the abstract SRAM models (5 mW per 256x64 SRAM, 12
+mW per 256x256 SRAM) and are estimates.
 
-| Target | Limit | rdx_group | agate_rdx, t09 and t10 | agate_rdx, t11 before its ECO round | Run |
+| Target | Limit | rdx_group A | rdx_group B | agate_rdx A | agate_rdx B |
 |---|---|---|---|---|---|
-| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +19.5 ps | -446.7 ps (three scan inputs; 33 endpoints) | -87.2 ps (4 endpoints, `s_fill_tvalid` to the router) | g21, t09, t11 |
-| Hold WNS at SS, TT and FF, 5 ps uncertainty | >= 0 ps | +7.0 ps | -8.8 ps at FF (15 endpoints); shift: clk_reg_out -22.7 ps | -29.7 / -22.9 / -27.8 ps (14 / 21 / 125 endpoints); shift -64.8 ps at SS on `s_axil_wdata` inputs | g21, t09, t11 |
-| Flat setup and hold through both levels (own) | >= 0 ps | | setup -449 ps at SS; hold -9 ps at FF (func), -7 ps at FF (shift) | not run | t09 |
-| Unpack pointer loop, placed slack | >= 0 | +336.6 ps | | not run | g09 |
-| Merge select and pop loop, placed slack | >= 0 | | +382.0 ps | not run | t04 |
-| Max transition, all nets | 150 ps | met | 297 pins over at SS, worst 1.25 ns | 2,112 pins over at SS, worst 534 ps | g21, t09, t11 |
-| Clock insertion from the `clk` pin, SS (own) | 600 ps (700 `clk_reg`) | 227 to 273 ps inside | 626.8 ps (`clk_reg` 574.9) | 536.1 ps (`clk_reg` 501.6) | g16, t09, t11 |
-| Clock skew, SS (own) | 100 ps | 45 ps | 178.7 ps | 139.5 ps (TT 123.1, FF 112.2) | g16, t09, t11 |
-| Clock-pin slew at TT (registers) | 60 ps sign-off, 55 ps aim | 30.3 ps | 105.6 ps on 2 of 9,198 pins | 99.6 ps on 61 of 9,198 pins | g21, t09, t11 |
-| Port register skew | 50 ps | 19.5 ps | 55.2 ps on 2 of 666 | met | g21, t09, t11 |
-| Clock slew at every tree pin, SS (own) | 85 ps | | 151.8 ps at the north tile SRAM's buffer | 226.9 ps at the input of `clkbuf_leaf_4_u_col_asm/_09726_` | t09, t11 |
-| Supply rails joined to their straps (own, `make pdn-vias`) | every rail | | 317 of 3,666 rails short | 0 of 3,666 | t09, t11 |
-| Hold buffers, share of cell area (own) | <= 10% | 7.2% | 14.9% (10,322 cells) | 11.89% (7,907 cells) | g16, t09, t11 |
-| SLVT share of cells (own) | <= 35% | 18.1% | 7.9% | 8.2% | g16, t09, t11 |
-| Partition utilization at the floorplan | 53% | 52.94% | | not run | g09 |
-| Channels between partitions | <= 12 um | | 10.368 um | 10.368 um | t04, t11 |
-| Die aspect ratio | 1 +/- 0.05 | | 0.995 | 0.995 | t04, t11 |
-| Static IR drop (est.) | 1% + 2% = 3% | 0.40% VDD, 0.36% VSS | VDD within 2%, VSS 10.4% | not run | g21, t09 |
-| Power at TT on the workload (est.) | | 39.3 mW, 31.3 mW of it SRAM | 192.5 mW with the four partitions | not run | g21, t09 |
-| DRC, LVS, routing | clean | clean | clean | not run | g21, t09 |
-| Synthesized cells | 24,000 / 18,000 planned | 20,092 | 28,783 | not run | g21, t09 |
-| Records per 1,000 cycles per group | 1000 | 1000 | | not run | g21 |
-| Listing records per 1,000 cycles | 1000 | | 1000 | not run | t09 |
-| Columns per 1,000 cycles | 1000 | | 1000 | not run | t09 |
-| Bench runs passing (RTL) | all | 12 of 12 | 12 of 12 | not run | g21, t09 |
-| Gate-level runs (synthesized and final netlist) | all | 24 of 24 | 0 of 24 in t09 (bench judged too early); 24 of 24 in t10 | not run | g21, t09, t10 |
-| Coverage, lines and branches | 90% | pass | pass | not run | g21, t09 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | pass | pass | not run | g21, t09 |
-| Scan shift through every chain of the final netlist (own) | all | 4 chains | 20 chains, 27,534 flops | not run | t09 |
+| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +19.5 ps (g21) | +22.5 ps (g24) | -87.2 ps, 4 endpoints (t11) | not run |
+| Hold WNS at SS, TT and FF (A 5 ps, B 10 ps uncertainty) | >= 0 ps | +7.0 ps (g21) | +8.9 ps at FF, +13.4 TT, +19.0 SS (g24) | -27.8 ps at FF, 125 endpoints; shift -64.8 ps at SS (t11) | not run |
+| Max transition, all nets | 150 ps (B 110 ps) | met (g21) | met at 110 ps (g24) | 2,112 pins over 150 ps at SS, worst 534 ps (t11) | not run |
+| Flat setup and hold through both levels (own) | >= 0 ps | | | setup -449 ps at SS, hold -9 ps at FF (t09) | not run |
+| Clock insertion from `clk`, SS (own) | 600 ps (700 `clk_reg`) | 227.5 to 272.6 ps inside (g16) | 272.9 ps (g24) | 536.1 ps, `clk_reg` 501.6 ps (t11) | not run |
+| Clock skew, SS (own) | 100 ps | 45.1 ps (g16) | 45.3 ps (g24) | 139.5 ps, TT 123.1, FF 112.2 (t11) | not run |
+| Clock-pin slew at TT (registers) | 60 ps | 30.3 ps (g21) | met (g24) | 99.6 ps on 61 of 9,198 pins (t11) | not run |
+| Clock slew at every tree pin, SS (own) | 85 ps | 55.9 ps (g16) | 55.9 ps (g24) | 226.9 ps (t11) | not run |
+| Port register skew | 50 ps | 19.5 ps (g21) | met (g24) | met (t11) | not run |
+| Hold buffers, share of cell area (own) | <= 10% | 7.2% (g16) | 8.27% (g24) | 11.89%, 7,907 cells (t11) | not run |
+| Existing cells moved by B (own) | <= 3% | | 0.03% (g24) | | not run |
+| Clock buffers added or moved by B (own) | none | | 0 and 0 (g24) | | not run |
+| Frozen logic, SRAMs, pins, grid, tree topology | unchanged | | 6 of 6 (g24) | | not run |
+| SLVT share of cells (own) | <= 35% | 18.1% (g16) | | 8.2% (t11) | |
+| Supply rails joined to their straps (own) | every rail | | | 0 of 3,666 short (t11) | |
+| Static IR drop (est.) | 1% + 2% = 3% | 0.40% VDD, 0.36% VSS (g21) | within 1% (g24) | VSS 10.4% (t09); not measured on the t11 grid | not run |
+| Power at TT on the workload (est.) | | 39.3 mW (g21) | 39.4 mW (g24) | 192.5 mW with the partitions (t09) | not run |
+| DRC, LVS, routing | clean | clean (g21) | clean (g24) | clean (t09); not run on t11 | not run |
+| Equivalence of the final netlist to the RTL | proved | proved (g21) | proved (g24) | proved (t09) | not run |
+| Synthesized cells | 24,000 / 18,000 planned | 20,092 (g21) | 20,092 (g24) | 28,783 (t11) | |
+| Records, listing beats and columns per 1,000 cycles | 1000 | 1000 (g21) | 1000 (g24) | 1000, 1000 (t09) | not run |
+| Bench runs passing (RTL) | all | 15 of 15 (g21 repeated) | 15 of 15 (g24) | 15 of 15 (through the command, faf62a6) | not run |
+| Gate-level runs (synthesized and final netlist) | all | 24 of 24 (g21) | 24 of 24 (g24) | 24 of 24 (t10) | not run |
+| Coverage, lines and branches | 90% | pass (g21) | pass (g24) | 99.8 / 99.2% (through the command, faf62a6) | not run |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | pass (g21) | pass (g24) | pass (CI of faf62a6) | not run |
+| Scan shift through every chain of the final netlist (own) | all | 4 chains (g21) | 4 chains, 4,585 flops (g24) | 20 chains, 27,534 flops (t09) | not run |
+
+The runs' commits are: g21 at f5f5317 from a clean checkout (the layout of
+g16), its sign-off repeated at a686fa4; g24 rebuilt at 59f50c0; t10 on the
+t09 layout at caa66f4; t11 from 7e903d0 to faf62a6; t12 from 7114c84 to
+59f50c0.
 
 ## Open items
 
 The following is open or known to be weak. Each sign-off miss of the top
-stands in `signoff/pending` with its figure from the last whole run (t09 and
-t10); the project's own rows there carry the rest.
+stands in `signoff/pending` with its figure from the last run that measured
+it; the project's own rows there carry the rest.
 
-- The t11 layout of the top has not had a whole sign-off run, and its ECO
-  round was started but did not finish its route in the session (it placed
-  1,630 hold cells and 325 slew buffers): `make signoff` with the t11 flow is
-  the next run.
-- Hold at the top: the register tree's leaves are spread over 50 ps at SS,
-  and the scan shifts (QN to SI) and the FIFOs' register-to-register moves
-  between neighbouring leaves have only about 25 ps of their own at FF. In
-  run t11, 11,160 endpoints started short of the 10 ps margin, and the route
-  stage's hold repair stopped at its buffer limit after 7,907 cells
-  (RSZ-0060); the rest is left to the ECO round, whose 1,630 delay cells
-  raise the share again. The hold-buffer share will stay above its 10% limit
-  until the leaf window is tighter or the chains are ordered by leaf after
-  the tree.
-- Slew on the top's long nets: `repair_design` on global-route parasitics
-  stops in its own legalization on this top (DPL-0036 on buffers it places
-  over a partition), so the route stage repairs slew on placement parasitics
-  and 165 pins were still over 150 ps on the global routes of run t11. The
-  ECO round repairs them on the extracted routes (297 to 94 on the t09
-  layout in two rounds, run g22).
-- The top's clock: on placement parasitics at SS the top's registers arrive
-  within 480 to 575 ps and the partitions' flops within about 462 to 507 ps,
-  so the skew is about 113 ps against 100 before routing. The partition
-  branch should be about 15 ps later, and the few late gated leaves need a
-  shorter path. The clock-pin port `clk` is driven by a BUFx4 over 112 um
-  of wire, which gives about 90 ps of slew at the trunk's first buffer on
-  placement parasitics.
-- The B stepping: the partition's first round (g23) misses hold by 6.8 ps
-  at FF on two scan inputs; its second round stopped on DRT-1231, which the
-  ECO round does not yet work round. The top's B has not run, and
-  `doc/integration.rst` and the hand-off run are not written yet.
-- CI took 28 minutes at 8 cores against its 20-minute aim, most of it one
-  Verilator C++ file of the top bench that compiles on one core. The
-  benches' new checks (gaps V1 to V5 in `doc/design_review.rst`) add to it:
-  through the sign-off command the top bench took 32.5 minutes and its
-  coverage run 78 minutes on a shared machine. With them the partition's
-  bench passes 15 of 15, its gate-level runs 24 of 24 and its mutants 30 of
-  30, the top's bench 15 of 15 and its gate-level runs 24 of 24 (on the t09
-  netlists); the top's mutants have not run on the new bench.
+- The top is not signed off. The ECO round of run t12 balances the clock on
+  the extraction, takes out 2,963 of the route stage's 7,907 hold cells and
+  adds 2,349 sized ones, and reroutes 7,420 nets. Its detailed route first
+  stopped on DRT-1231 (recovered by ripping up four nets), then kept three
+  "Rect Only" markers on the trunk's tap net, whose double-width wires were
+  rerouted because a partition delay buffer went onto that net; one router
+  worker of its 60th iteration had run for more than 25 minutes when this
+  was written. The stage routes marked nets once more without their rule. A
+  delay for the partition branches should come from sizing the branch
+  buffer, which leaves the trunk's net alone.
+- Top clock (t11, before the ECO round): skew 139.5 ps at SS (limit 100)
+  with the partitions early and gated column-assembler leaves late,
+  tree-pin slew 226.9 ps at SS (limit 85) on the feed of one gated tree, and
+  clock-pin slew 99.6 ps at TT on 61 pins (limit 60) behind BUFx4 leaf-trim
+  buffers. A tree balanced on placement parasitics cannot hold a 50 ps
+  window, because the leaves' arrivals on the extraction scatter by 16.7 ps
+  against that estimate (14.4 ps against global-route parasitics); the
+  balance on the extraction in the ECO round is the fix, and its figures
+  are not measured yet.
+- Top hold and hold buffers (t11): -27.8 ps at FF on 125 endpoints and
+  11.89% of the cell area in hold cells (limit 10%). The short scan and
+  register-to-register paths between leaves need delay wherever the leaves
+  differ; the ECO round trims and sizes the cells, and its share is not
+  measured yet.
+- Top slew (t11): 2,112 pins over 150 ps at SS, because `repair_design` on
+  global-route parasitics stops in its own legalization (DPL-0036) and the
+  route stage repairs on placement parasitics. The ECO round repairs on the
+  extraction (160 nets in t12's session).
+- Top IR drop: not measured on the t11 grid (the command's `ir` waits for a
+  gate-level activity run that did not finish in the t11 session); the last
+  figure, VSS 10.4% in t09, came from straps that missed two rails, which
+  `make pdn-vias` now finds joined (0 of 3,666 rails short).
+- Flat timing, scan shift, DRC, LVS and routing of the top were last run on
+  t09.
+- B stepping of the top: not run, because it starts from the top's closed A
+  database. The partition's B (g24) is signed off and its views are built.
+  `make handoff` has run for the partition only (`handoff-group-a`).
+- CI took 51 minutes for commit faf62a6 against its 20-minute aim, most of
+  it Verilator C++ files of the top bench that compile on one core each.
 - Two of the top's mutants cannot be caught at the top: the reset value of
   the router's last grant is overwritten before it selects anything
   (specification, section 2), and the stuck end-code test in `u_group2`'s
@@ -187,8 +186,8 @@ top's bench, coverage and mutants run as three sign-off runs beside each other,
 and the rest runs beside them, because each build of the top bench is one
 Verilator C++ file of 250 to 410 MB that compiles on one core for 18 to 28
 minutes. From an empty build folder with an empty HOME, `.ci/run` took 28.0
-minutes at 8 cores, against 32 to 36 minutes when the top's checks ran in one
-sign-off run.
+minutes at 8 cores before the benches' checks of gaps V1 to V5 were added,
+and CI took 51 minutes for commit faf62a6 with them.
 
 The sign-off command is:
 
@@ -209,13 +208,17 @@ register tree with the partitions, tiles and `clk_reg_out` taken off),
 `cts-branch-top` (trunk, partition branches, divider, tiles, port),
 `cts-top` (leaf trim and partition balance), `grt-top` (global route, slew
 and setup repair), `route-top` (hold repair at FF alone, detailed route),
-`eco-top` (repair on the extracted routes, incremental route) and
+`eco-top` (on the extracted routes: the clock balanced again, the route
+stage's surplus hold cells taken out, hold, slew and setup repaired, then an
+incremental route; `TOP_ECO_STEPS`) and
 `final-top`. The partition keeps the shared stages in `flow/lib/`.
 
 Other targets: `make place-group`, `make place-top`, `make route-top`,
 `make final-top` (implementation by stage), `make eco-group` and `make
 eco-top` (the ECO round on a routed database; `ECO_FROM`, `ECO_STAGE`,
-`ECO_VARIANT`, `ECO_STEPS`), `make picture-top-final`, `make clock-picture`,
-`make pdn-selftest`, `make stepping-b-selftest`, `make xcheck`
+`ECO_VARIANT`, `ECO_STEPS`, `ECO_ROUTE_RETRIES`), `make picture-top-final`, `make clock-picture`,
+`make pdn-selftest`, `make stepping-b-selftest`, `make views-group-b`,
+`make signoff-group-b`, `make check-group-b`, `make handoff-group-a` (one
+folder a stepping and level under `build/handoff/`), `make xcheck`
 (four-state reset simulation), `make check-selftest` and `make
 checks-selftest` (each own check seen to fail on a bad input).
