@@ -641,8 +641,13 @@ leaves of the register tree: scan shifts from QN to SI and the FIFOs'
 register-to-register moves. The leaves are spread over 50 ps at SS (about 35
 ps at FF), while such a path has only about 25 ps of its own at FF. Run t11
 found 11,160 endpoints short of the 10 ps margin on placement parasitics, of
-which 5,170 were scan inputs and 4,799 data inputs below 10 ps. The count falls only with a tighter leaf window or
-chains ordered by leaf, which the next pass of the tree takes up.
+which 5,170 were scan inputs and 4,799 data inputs below 10 ps. The
+route stage repairs them against placement parasitics, whose leaf arrivals
+lie 17 ps from the extraction's, so the ECO round takes out each of its
+cells whose delay is below the hold slack behind it less 15 ps (2,963 of
+7,907 in run t12), and sizes its own cells to the shortfall (HB1xp67 to
+HB4xp67), since a larger delay cell gives more delay per area at FF than a
+chain of the smallest.
 
 The second stage repairs hold with the FF corner alone. With SS and FF in one
 session, the divided clock takes the slow corner's latency up to its divider
