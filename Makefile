@@ -130,7 +130,7 @@ place-top: pdn-top
 BACK_LIB := flow/lib/corners.tcl
 
 .PHONY: cts-group route-group final-group views-group cts-tree-top cts-branch-top cts-top grt-top route-top final-top views-top
-.PHONY: eco-group eco-top
+.PHONY: eco-group eco-top eco2-top
 
 cts-group: place-group
 	@$(STAGE) --name $(GROUP)/cts --log $(GROUP)/logs/5_cts.log \
@@ -244,13 +244,30 @@ eco-top: route-top
 	    --outputs $(TOP)/$(ECO_STAGE).odb $(TOP_RUN) $(ECO_RUN) ECO_STEPS=$(TOP_ECO_STEPS) \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 
-# The top finishes its ECO database, the last repair on extracted
+# A second round repairs what the first one's own changes left on its
+# extraction: 272 slew misses in run t12, the worst 1.5 ns behind a BUFx2 of
+# the first round's slew repair driving 69 fF, and hold on the leaves behind
+# its repeaters. Its step moves tile SRAM clocks off gated branches.
+TOP_ECO2_STEPS ?= flow/agate_rdx/eco_tile_clock.tcl
+eco2-top: eco-top
+	@$(STAGE) --name $(TOP)/6_eco2_pre --log $(TOP)/logs/6_eco2_pre.log \
+	    --inputs $(TOP)/6_eco.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
+	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
+	    --outputs $(TOP)/6_eco2_pre.spef $(TOP_RUN) ECO_FROM=6_eco ECO_STAGE=6_eco2 ECO_PHASE=parasitics \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	@$(STAGE) --name $(TOP)/6_eco2 --log $(TOP)/logs/6_eco2.log \
+	    --inputs $(TOP)/6_eco.odb $(TOP)/6_eco2_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
+	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO2_STEPS) \
+	    --outputs $(TOP)/6_eco2.odb $(TOP_RUN) ECO_FROM=6_eco ECO_STAGE=6_eco2 ECO_STEPS=$(TOP_ECO2_STEPS) \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+
+# The top finishes its last ECO database, the last repair on extracted
 # parasitics.
-final-top: eco-top final-group
+final-top: eco2-top final-group
 	@$(STAGE) --name $(TOP)/final --log $(TOP)/logs/6_final.log \
-	    --inputs $(TOP)/6_eco.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
+	    --inputs $(TOP)/6_eco2.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
 	             flow/lib/stage_finish.tcl \
-	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_eco \
+	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_eco2 \
 	    -- $(OPENROAD) flow/lib/stage_finish.tcl
 
 views-top: final-top
