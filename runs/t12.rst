@@ -69,3 +69,88 @@ per area than a chain of HB1xp67.
    eco: 32 hold delay cells inserted, 2 endpoints below the margin without setup room
    eco: 10383 nets rerouted, -285 cells added
    eco: 2963 empty nets removed
+
+The detailed route first stopped in its second iteration on ``[ERROR
+DRT-1231] Pin u_col_asm/slice_mem\[3\]\[516\]$_DFFE_PP_/SI does not have
+access point``. The stage ripped up the four nets on that cell and routed
+again. Three "Rect Only" markers then stayed on the trunk's tap net, which
+was rerouted because the partition delay buffers went onto it; one router
+worker spent about 40 minutes in the 60th iteration before they cleared.
+
+.. code-block:: text
+
+   eco: DRT-1231 on u_col_asm/slice_mem\[3\]\[516\]$_DFFE_PP_/SI, retry 1 of 3, wires destroyed on 4 nets: ...
+   eco: routed after 1 retries, 4 nets ripped up for DRT-1231
+   eco: 0 DRC markers after the detailed route, on 0 nets
+   [INFO DRT-0267] cpu time = 07:08:13, elapsed time = 01:38:28, memory = 16280.71 (MB), peak = 20311.41 (MB)
+
+Judged after the first round
+----------------------------
+
+``signoff run signoff/agate_rdx.toml --only
+parasitics,corners,slack,clocks,electrical,grid,lvs,routing,equiv,structure,placement,macros,size,crossings,exceptions,constrained,sdc``
+was run on the finished first round, then ``make clock-report`` and ``make
+layout-metrics``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL agate_rdx (not signed off): 13 passed; failed: equiv; open: slack, clocks, electrical
+   fail setup/func/SS: -0.22342 ns, u_col_asm/slice_read_ptr[0][0]$_SDFF_PN0_/QN to u_col_asm/write_data[39]$_DFFE_PP_/D; 2 of 20844 endpoints miss
+   fail hold/func/FF: -0.052241 ns, u_regs/oldest_end_q[138]$_DFF_P_/QN to u_merge/fifo_mem[3][131]$_DFFE_PP_/SI; 1625 of 20842 endpoints miss
+   fail slew/func/SS: 272 pins over; worst u_col_asm/write_data[39]$_DFFE_PP_/D 1.505 ns (at most 0.15)
+   fail slew/func/TT: 93.458 ps (at most 60), u_col_asm/queue_mem[0][51]$_DFFE_PP_/CLK; 57 of 9198 pins over
+   fail macros: 2 of 2386 macro inputs differ from the synthesised netlist: u_col_asm.u_tile1.u_ram/clk, u_col_asm.u_tile0.u_ram/clk
+   clock_insertion_clk_SS_ps              582.5     600.0 PASS
+   clock_skew_clk_SS_ps                   135.7     100.0 FAIL
+   clock_skew_clk_TT_ps                   117.2     100.0 FAIL
+   clock_skew_clk_FF_ps                   105.6     100.0 FAIL
+   hold_buffer_area_pct                   10.14     10.00 FAIL
+   clock_slew_func_SS_ps                  206.6      85.0 FAIL
+
+The table compares the first round with t11 before its ECO round.
+
+====================================  ==================  ==================  ==========
+Figure                                t11                 t12, first round    Limit
+====================================  ==================  ==================  ==========
+setup WNS, func SS                    -87.2 ps (4)        -223.4 ps (2)       0
+hold WNS, func FF                     -27.8 ps (125)      -52.2 ps (1,625)    0
+slew, pins over 150 ps at SS          2,112               272                 0
+clock skew, SS / TT / FF              139.5 / 123.1 /     135.7 / 117.2 /     100
+                                      112.2 ps            105.6 ps
+clock insertion, SS                   536.1 ps            582.5 ps            600
+clock-pin slew at TT                  99.6 ps (61)        93.5 ps (57)        60
+tree-pin slew at SS                   226.9 ps            206.6 ps            85
+hold buffers, cell area               11.89% (7,907)      10.14% (7,293)      10%
+equivalence                           not run             tile SRAM clk differ
+====================================  ==================  ==================  ==========
+
+The balance did not hold on the routes. The leaves behind the twelve
+repeaters were left as they were, and once the wire up to each repeater was
+routed they came out later than before, so insertion rose to 582.5 ps and
+the latest sinks are column-assembler flops behind the gated tree that was
+split (``write_data[3]``), while the earliest are leaves that the balance
+had delayed (``queue_mem[1][233]``). The hold repair had read those leaves'
+capture clocks early by the same wire, so 1,625 endpoints at FF ended up to
+52.2 ps short, many of them among the 2,963 whose cells the trim had taken
+out. The worst setup path and the worst slew are one net: the first
+round's own slew repair put a BUFx2 (``wire25568``) on a 69 fF wire to
+``write_data[39]``. The worst tree pin (206.6 ps at SS) is the input of a
+leaf buffer behind one of the repeaters (``clkbuf_leaf_18_u_col_asm/_09726_``),
+which drives the far half of the old wire; the split was too coarse to
+bring that net under 85 ps.
+
+The equivalence check found a fault of the tree stage that dates from t11:
+each tile's clock buffer is fed from the net of the nearest register leaf,
+and for both tiles that leaf lay behind a column-assembler clock gate, so
+the SRAMs' clk was gated. ``make eco2-top`` runs a second round on this
+extraction, whose step moves both tile buffers onto the nearest ungated
+clock net within 20 ps of their old arrival:
+
+.. code-block:: text
+
+   eco_tile_clock: u_col_asm/clk_trim_52114879 from clknet_clkbuf_u_col_asm_u_tile0_u_ram (411.9 ps) to clknet_trim_56114908 (405.9 ps), driver 43.7 um away
+   eco_tile_clock: clkbuf_u_col_asm_u_tile1_u_ram from clknet_repeat_723023 (421.6 ps) to clknet_trim_72515072 (428.4 ps), driver 26.9 um away
+   eco: 2759 hold delay cells inserted, 2 endpoints below the margin without setup room
+   eco: 542 hold delay cells inserted, 2 endpoints below the margin without setup room
+   eco: 36 hold delay cells inserted, 2 endpoints below the margin without setup room
+   eco: 5136 nets rerouted, 3444 cells added
