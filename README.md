@@ -29,16 +29,20 @@ and the review findings with the runs that cover them are in
 |---|---|---|
 | `rdx_group`, A | **SIGNOFF PASS**, 28 checks | g21 at f5f5317 (layout of g16), repeated at a686fa4 |
 | `rdx_group`, B | **SIGNOFF PASS**, 29 checks | g24, rebuilt byte-identical at 59f50c0 |
-| `agate_rdx`, A | **not signed off** | t11 judged before its ECO round; the ECO round of t12 is below |
+| `agate_rdx`, A | **not signed off** | t12: first ECO round judged by a partial run, second round in progress |
 | `agate_rdx`, B | **not run** | needs the closed A top |
 
-The partition is signed off in both steppings. The top is not: its last
-whole sign-off run was t10 (t09 layout, SIGNOFF OPEN on ir, slack, clocks and
-electrical), its rebuilt layout t11 was judged by a partial run before its
-ECO round, and the ECO round of run t12 (clock balance on the extraction,
-hold cells trimmed and sized) had not finished its detailed route when this
-status was written. Each open item is listed under Open items, with its best
-figure and cause, and stands in `signoff/pending`.
+The partition is signed off in both steppings. The top is not. Its last whole
+sign-off run was t10 (t09 layout, SIGNOFF OPEN on ir, slack, clocks and
+electrical). The rebuilt layout of t11 went through the ECO round of run
+t12, which balanced the clock again on the extraction and trimmed and sized
+the hold cells; a partial sign-off run on it failed equivalence (both tile
+SRAMs' clock behind a clock gate, a fault of the tree stage) and left
+setup, hold, slew, clock-pin slew and skew open. A second ECO round
+(`make eco2-top`) moves the tile clocks off the gated branch and repairs on
+the first round's extraction; it was routing when this status was written.
+Each open item is listed under Open items, with its best figure and cause,
+and stands in `signoff/pending`.
 
 The RTL is frozen at commit 5125eb4, with one change since (commit ff0832e,
 `parallel_case` in place of `unique case`, the same synthesized netlists; see
@@ -53,34 +57,35 @@ The table gives each target of the specification against the measured figure
 of each level and stepping, with the run that gave it; the runs' commits are
 listed below the table. Sign-off figures come from `signoff run` (its
 `report.json`), "own" marks the project's checks of `make signoff`. The top's
-A figures are those of t11 finished without its ECO round (partial sign-off
-run `--only parasitics,corners,slack,clocks,electrical,ir,grid`, whose `ir`
-did not finish), except where t09 or t10 is named. B's targets differ from
+A figures are those of the first ECO round of run t12, judged by a partial
+sign-off run (`--only` with every check but the bench, coverage, mutants,
+gate-level, power, IR and DRC ones), `make clock-report` and `make
+layout-metrics`, except where t09, t10 or t11 is named. B's targets differ from
 A's in hold uncertainty (10 ps) and max transition (110 ps on every net).
 Power and IR drop rest on the abstract SRAM models (5 mW per 256x64 SRAM, 12
 mW per 256x256 SRAM) and are estimates.
 
 | Target | Limit | rdx_group A | rdx_group B | agate_rdx A | agate_rdx B |
 |---|---|---|---|---|---|
-| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +19.5 ps (g21) | +22.5 ps (g24) | -87.2 ps, 4 endpoints (t11) | not run |
-| Hold WNS at SS, TT and FF (A 5 ps, B 10 ps uncertainty) | >= 0 ps | +7.0 ps (g21) | +8.9 ps at FF, +13.4 TT, +19.0 SS (g24) | -27.8 ps at FF, 125 endpoints; shift -64.8 ps at SS (t11) | not run |
-| Max transition, all nets | 150 ps (B 110 ps) | met (g21) | met at 110 ps (g24) | 2,112 pins over 150 ps at SS, worst 534 ps (t11) | not run |
+| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +19.5 ps (g21) | +22.5 ps (g24) | -223.4 ps, 2 endpoints (t12 first round; -87.2 ps in t11) | not run |
+| Hold WNS at SS, TT and FF (A 5 ps, B 10 ps uncertainty) | >= 0 ps | +7.0 ps (g21) | +8.9 ps at FF, +13.4 TT, +19.0 SS (g24) | -52.2 ps at FF, 1,625 endpoints (t12 first round; -27.8 ps on 125 in t11) | not run |
+| Max transition, all nets | 150 ps (B 110 ps) | met (g21) | met at 110 ps (g24) | 272 pins over 150 ps at SS, worst 1.505 ns (t12 first round; 2,112 in t11) | not run |
 | Flat setup and hold through both levels (own) | >= 0 ps | | | setup -449 ps at SS, hold -9 ps at FF (t09) | not run |
-| Clock insertion from `clk`, SS (own) | 600 ps (700 `clk_reg`) | 227.5 to 272.6 ps inside (g16) | 272.9 ps (g24) | 536.1 ps, `clk_reg` 501.6 ps (t11) | not run |
-| Clock skew, SS (own) | 100 ps | 45.1 ps (g16) | 45.3 ps (g24) | 139.5 ps, TT 123.1, FF 112.2 (t11) | not run |
-| Clock-pin slew at TT (registers) | 60 ps | 30.3 ps (g21) | met (g24) | 99.6 ps on 61 of 9,198 pins (t11) | not run |
-| Clock slew at every tree pin, SS (own) | 85 ps | 55.9 ps (g16) | 55.9 ps (g24) | 226.9 ps (t11) | not run |
-| Port register skew | 50 ps | 19.5 ps (g21) | met (g24) | met (t11) | not run |
-| Hold buffers, share of cell area (own) | <= 10% | 7.2% (g16) | 8.27% (g24) | 11.89%, 7,907 cells (t11) | not run |
+| Clock insertion from `clk`, SS (own) | 600 ps (700 `clk_reg`) | 227.5 to 272.6 ps inside (g16) | 272.9 ps (g24) | 582.5 ps, `clk_reg` 518.8 ps (t12 first round) | not run |
+| Clock skew, SS (own) | 100 ps | 45.1 ps (g16) | 45.3 ps (g24) | 135.7 ps, TT 117.2, FF 105.6 (t12 first round; 139.5 ps in t11) | not run |
+| Clock-pin slew at TT (registers) | 60 ps | 30.3 ps (g21) | met (g24) | 93.5 ps on 57 of 9,198 pins (t12 first round) | not run |
+| Clock slew at every tree pin, SS (own) | 85 ps | 55.9 ps (g16) | 55.9 ps (g24) | 206.6 ps (t12 first round; 226.9 ps in t11) | not run |
+| Port register skew | 50 ps | 19.5 ps (g21) | met (g24) | met (t12 first round) | not run |
+| Hold buffers, share of cell area (own) | <= 10% | 7.19% (g21) | 8.27% (g24) | 10.14%, 7,293 cells (t12 first round; 11.89% in t11) | not run |
 | Existing cells moved by B (own) | <= 3% | | 0.03% (g24) | | not run |
 | Clock buffers added or moved by B (own) | none | | 0 and 0 (g24) | | not run |
 | Frozen logic, SRAMs, pins, grid, tree topology | unchanged | | 6 of 6 (g24) | | not run |
-| SLVT share of cells (own) | <= 35% | 18.1% (g16) | | 8.2% (t11) | |
+| SLVT share of cells (own) | <= 35% | 18.1% (g21) | | 8.26% (t12 first round) | |
 | Supply rails joined to their straps (own) | every rail | | | 0 of 3,666 short (t11) | |
 | Static IR drop (est.) | 1% + 2% = 3% | 0.40% VDD, 0.36% VSS (g21) | within 1% (g24) | VSS 10.4% (t09); not measured on the t11 grid | not run |
 | Power at TT on the workload (est.) | | 39.3 mW (g21) | 39.4 mW (g24) | 192.5 mW with the partitions (t09) | not run |
-| DRC, LVS, routing | clean | clean (g21) | clean (g24) | clean (t09); not run on t11 | not run |
-| Equivalence of the final netlist to the RTL | proved | proved (g21) | proved (g24) | proved (t09) | not run |
+| DRC, LVS, routing | clean | clean (g21) | clean (g24) | LVS and routing pass, DRC not run (t12 first round); all clean in t09 | not run |
+| Equivalence of the final netlist to the RTL | proved | proved (g21) | proved (g24) | fails on both tile SRAMs' clk, gated by the tree stage (t12 first round); proved in t09 | not run |
 | Synthesized cells | 24,000 / 18,000 planned | 20,092 (g21) | 20,092 (g24) | 28,783 (t11) | |
 | Records, listing beats and columns per 1,000 cycles | 1000 | 1000 (g21) | 1000 (g24) | 1000, 1000 (t09) | not run |
 | Bench runs passing (RTL) | all | 15 of 15 (g21 repeated) | 15 of 15 (g24) | 15 of 15 (through the command, faf62a6) | not run |
@@ -100,43 +105,41 @@ The following is open or known to be weak. Each sign-off miss of the top
 stands in `signoff/pending` with its figure from the last run that measured
 it; the project's own rows there carry the rest.
 
-- The top is not signed off. The ECO round of run t12 balances the clock on
-  the extraction, takes out 2,963 of the route stage's 7,907 hold cells and
-  adds 2,349 sized ones, and reroutes 7,420 nets. Its detailed route first
-  stopped on DRT-1231 (recovered by ripping up four nets), then kept three
-  "Rect Only" markers on the trunk's tap net, whose double-width wires were
-  rerouted because a partition delay buffer went onto that net; one router
-  worker of its 60th iteration had run for more than 25 minutes when this
-  was written. The stage routes marked nets once more without their rule. A
-  delay for the partition branches should come from sizing the branch
-  buffer, which leaves the trunk's net alone.
-- Top clock (t11, before the ECO round): skew 139.5 ps at SS (limit 100)
-  with the partitions early and gated column-assembler leaves late,
-  tree-pin slew 226.9 ps at SS (limit 85) on the feed of one gated tree, and
-  clock-pin slew 99.6 ps at TT on 61 pins (limit 60) behind BUFx4 leaf-trim
-  buffers. A tree balanced on placement parasitics cannot hold a 50 ps
-  window, because the leaves' arrivals on the extraction scatter by 16.7 ps
-  against that estimate (14.4 ps against global-route parasitics); the
-  balance on the extraction in the ECO round is the fix, and its figures
-  are not measured yet.
-- Top hold and hold buffers (t11): -27.8 ps at FF on 125 endpoints and
-  11.89% of the cell area in hold cells (limit 10%). The short scan and
-  register-to-register paths between leaves need delay wherever the leaves
-  differ; the ECO round trims and sizes the cells, and its share is not
-  measured yet.
-- Top slew (t11): 2,112 pins over 150 ps at SS, because `repair_design` on
-  global-route parasitics stops in its own legalization (DPL-0036) and the
-  route stage repairs on placement parasitics. The ECO round repairs on the
-  extraction (160 nets in t12's session).
+- The top is not signed off (run t12, first ECO round). Its balance on the
+  extraction moved 185 leaves and both partition branches into a 30 ps
+  window as timed in the ECO session, and split 12 tree nets with repeaters.
+  The leaves behind those repeaters could not be timed until the wire to
+  each repeater was routed, and came out later: skew 135.7 ps at SS (limit
+  100), insertion 582.5 ps, tree-pin slew 206.6 ps (limit 85) on the far
+  half of a split net, and clock-pin slew 93.5 ps at TT on 57 pins (limit
+  60) behind unsized BUFx4 trims. The hold repair and the hold-cell trim
+  read those capture clocks early by the same wire, so 1,625 endpoints at
+  FF ended up to 52.2 ps short. A balance that holds on the routes needs
+  each repeater's wire estimated before it is routed, or a round of its own
+  ahead of the balance.
+- Equivalence on the top fails on both tile SRAMs' clk (runs t11 and t12):
+  the tree stage feeds each tile's buffer from the nearest register leaf,
+  which lay behind a column-assembler clock gate. The second ECO round's
+  step moves both buffers onto ungated nets; the tree stage itself still
+  picks the nearest leaf, gated or not.
+- Setup and slew on the top (t12, first round): -223.4 ps at SS on 2
+  endpoints and 272 pins over 150 ps, both from one BUFx2 of the round's own
+  slew repair on a 69 fF wire. The second round repairs on its extraction.
+- Hold buffers on the top: 10.14% of the cell area after the first round
+  (limit 10%; 11.89% in t11); the second round adds 3,337 delay cells
+  against the misses above. The short scan and register-to-register paths
+  between leaves need delay wherever the leaves differ.
 - Top IR drop: not measured on the t11 grid (the command's `ir` waits for a
   gate-level activity run that did not finish in the t11 session); the last
   figure, VSS 10.4% in t09, came from straps that missed two rails, which
   `make pdn-vias` now finds joined (0 of 3,666 rails short).
-- Flat timing, scan shift, DRC, LVS and routing of the top were last run on
-  t09.
+- Flat timing, scan shift and DRC of the top were last run on t09; LVS and
+  routing passed on t12's first round.
 - B stepping of the top: not run, because it starts from the top's closed A
   database. The partition's B (g24) is signed off and its views are built.
-  `make handoff` has run for the partition only (`handoff-group-a`).
+  `make handoff` has run for the partition only (`handoff-group-a` and
+  `handoff-group-b`); the three SPEFs of a level are one extraction, because
+  the kit gives one set of RC rules.
 - CI took 51 minutes for commit faf62a6 against its 20-minute aim, most of
   it Verilator C++ files of the top bench that compile on one core each.
 - Two of the top's mutants cannot be caught at the top: the reset value of
