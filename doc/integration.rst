@@ -252,21 +252,21 @@ registers, which share that path up to their leaves.
 
 The insertion delay and skew measured from the ``clk`` pin through both
 levels are given below. They were measured by ``make clock-report`` on the
-routed and extracted top of run t11, before its ECO round, and will be
+routed and extracted top of run t12 after its first ECO round, and will be
 replaced by the figures of the signed-off run. The limits are 600 ps of
 insertion for ``clk`` (700 ps for ``clk_reg``) and 100 ps of skew, at SS.
 
 ======  ===================  ===============  ========================  =====================
 Corner  ``clk`` (ps)         ``clk`` skew     ``clk_reg`` (ps)          ``clk_reg`` skew
 ======  ===================  ===============  ========================  =====================
-SS      396.6 to 536.1       139.5            462.1 to 501.6            39.5
-TT      up to 421.5          123.1            up to 378.1               27.5
-FF      up to 357.2          112.2            up to 309.8               21.7
+SS      446.8 to 582.5       135.7            479.0 to 518.8            39.8
+TT      up to 457.1          117.2            up to 389.8               28.0
+FF      up to 385.9          105.6            up to 318.3               22.2
 ======  ===================  ===============  ========================  =====================
 
-At SS, the partitions' flops were reached at 396.6 to 452.2 ps and the top's
-registers at 437.3 to 536.1 ps. Insertion met its limit at every corner and
-skew did not.
+Insertion met its limit at every corner and skew did not. In run t11,
+before the ECO round, the figures at SS were 536.1 ps of insertion and
+139.5 ps of skew.
 
 3.4 The clock at the ``clk`` pin
 --------------------------------
@@ -576,8 +576,8 @@ Cell changes                                                      cells added or
 Hold buffers                     at most 10% of the cell area     at most 10% of the cell area
 Timing targets                   setup at SS, hold at SS, TT and  A's, met with the B SDCs
                                  FF
-State                            partition signed off (g21),      partition's first ECO round (g23) misses hold
-                                 top not signed off (t10, t11)    by 6.8 ps at FF on two scan inputs, top not run
+State                            partition signed off (g21),      partition signed off (g24), top not run
+                                 top not signed off (t12)
 ===============================  ===============================  ================================================
 
 The B hand-off folders carry A's SDCs beside the B ones, because each B file
@@ -588,11 +588,13 @@ reads A's file of the same mode from its own folder.
 
 The following items of this note are open.
 
-- The top is not signed off. Every timing figure of run t11 was taken
-  before its ECO round, and the signed-off run's figures will replace them.
+- The top is not signed off. Its timing figures are those of run t12's
+  first ECO round, and the signed-off run's figures will replace them. That
+  round also found both tile SRAMs' clk behind a column-assembler clock
+  gate (sign-off's equivalence check), which the second round corrects.
 - The delay from ``clk`` to ``clk_reg_out`` has not been reported by any run.
 - The static drop on the grid of run t11 is not measured.
-- The top's views and its hand-off folder have not been written since run
-  t11.
+- The top's hand-off folder has not been written; its views of run t12's
+  first round exist in the build folder only.
 - Capture mode has no SDC and has not been timed.
 - The B stepping of the top has not run.
