@@ -38,3 +38,5 @@ t11,agate_rdx,grt,-8.5,-10.4,-235.3,0,,5980.9,35066,slew repair on placement par
 t11,agate_rdx,route,0.0,0.0,-32.8,0,0,6787.9,42973,FF-only session after hold repair (7907 cells then RSZ-0060); detailed route 69.6 min at THREADS_TOP=10 peak 19.3 GB; 12553 markers after the first iteration and 0 after the 60th; first route killed by the kernel for memory
 t11,agate_rdx,final,-87.2,,-27.8,0,,6787.9,42973,finished from the routed database without the ECO round; sign-off --only parasitics corners slack clocks electrical ir grid: setup 4 endpoints hold 125 at FF; 2112 slew pins at SS; clock-report insertion 536.1 ps skew 139.5 ps at SS; hold buffers 11.89%; pdn-vias 0 rails short
 g24,rdx_group_b,signoff,0.0,0.0,8.9,0,0,3778.3,,B stepping ECO on g21 with hold margin 10 ps and a second hold pass after the slew repair: 755 hold cells 794 cells added 1598 nets rerouted 0 markers; SIGNOFF PASS 29 checks (rebuilt byte-identical in the project build at 59f50c0); frozen 6 of 6; cells moved 0.03%; hold buffers 8.27%; hold TT +13.4 SS +19.0 ps; setup +22.5 ps
+t12,agate_rdx,eco,-223.4,-231.2,-213.3,0,0,6685.7,42688,first ECO round on t11's routed database at 7114c84..59f50c0: clock balanced on the extraction (160 leaf drivers resized 185 leaf and 4 partition delay buffers 12 tree nets split) 2963 route-stage hold cells trimmed 2349 sized hold cells added 7420 nets rerouted; DRT-1231 recovered once; route 98 min peak 20.3 GB; session figures (hold mixes corners)
+t12,agate_rdx,final,-223.4,,-52.2,0,,6685.7,42688,partial sign-off (all but bench coverage mutants gatesim power ir drc): FAIL on equiv (tile SRAM clk behind a clock gate since t11) open slack clocks electrical; setup 2 endpoints hold 1625 at FF; 272 slew pins; clock-report skew 135.7 ps insertion 582.5 ps at SS; hold buffers 10.14% (7293); tree-pin slew 206.6 ps
