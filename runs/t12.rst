@@ -154,3 +154,65 @@ clock net within 20 ps of their old arrival:
    eco: 542 hold delay cells inserted, 2 endpoints below the margin without setup room
    eco: 36 hold delay cells inserted, 2 endpoints below the margin without setup room
    eco: 5136 nets rerouted, 3444 cells added
+
+Second round
+------------
+
+``make eco2-top`` ran the round again on the first round's extraction, with
+the tile clock step and no balance or trim, then ``make final-top``:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 106 slew violations.
+   [INFO RSZ-0038] Inserted 97 buffers in 106 nets.
+   eco: 5136 nets rerouted, 3444 cells added
+   eco: 0 DRC markers after the detailed route, on 0 nets
+
+Its route took 22 minutes. The same partial sign-off run, the clock report
+and the layout metrics then read:
+
+.. code-block:: text
+
+   SIGNOFF FAIL agate_rdx (not signed off): 10 passed; failed: equiv, routing, lvs, parasitics; open: slack, clocks, electrical
+   fail pending/macros: nothing fails under the pending row agate_rdx:equiv:macros: remove the row
+   fail opens: 1 of 48128 signal nets open: clknet_trunk_tap14338 (clk_group_balance_023224/A on M1 at 54.621 134.865 um does not reach u_clk_div.u_gate.u_icg/CLK)
+   fail rules/Min_Area/M6: 2 in .../routing/violations.txt: clknet_trunk_tap14338 at 102.800 135.440 um, clknet_trunk_tap14338 at 112.044 135.440 um
+   fail setup/func/SS: -0.057488 ns (at least 0), scan_in[5] to u_group1/scan_in[1]; 3 of 20844 endpoints miss
+   fail hold/func/FF: -0.024466 ns (at least 0), u_group0/slice_data[50] to u_col_asm/slice_mem[0][245]$_DFFE_PP_/D; 40 of 20842 endpoints miss
+   fail slew/func/SS: 270 pins over; worst u_col_asm/wire13290/A 0.595 ns (at most 0.15)
+   fail slew/func/TT: 93.452 ps (at most 60), u_col_asm/queue_mem[0][51]$_DFFE_PP_/CLK; 56 of 9198 pins over
+   clock_insertion_clk_SS_ps              578.2     600.0 PASS
+   clock_skew_clk_SS_ps                   136.9     100.0 FAIL
+   hold_buffer_area_pct                   13.50     10.00 FAIL
+
+==================================  ====================  ====================  ==========
+Figure                              first round           second round          Limit
+==================================  ====================  ====================  ==========
+setup WNS, func SS                  -223.4 ps (2)         -57.5 ps (3)          0
+hold WNS, func FF                   -52.2 ps (1,625)      -24.5 ps (40)         0
+slew, pins over 150 ps at SS        272                   270                   0
+clock skew, SS / TT / FF            135.7 / 117.2 /       136.9 / 125.5 /       100
+                                    105.6 ps              117.0 ps
+clock insertion, SS                 582.5 ps              578.2 ps              600
+clock-pin slew at TT                93.5 ps (57)          93.5 ps (56)          60
+hold buffers, cell area             10.14% (7,293)        13.50% (10,640)       10%
+equivalence                         tile SRAM clk differ  proved
+routing, LVS, parasitics            pass                  trunk tap net open    clean
+==================================  ====================  ====================  ==========
+
+The tile SRAMs' clk is proved equal to the synthesized netlist again. The
+second round's 3,337 delay cells took hold at FF from 1,625 endpoints to 40,
+and raised the hold buffers to 13.5% of the cell area. Its route left the
+trunk's tap net open at the input pin of a partition delay buffer of the
+first round (``clk_group_balance_023224``) and with two minimum-area
+markers on M6, although its own marker report was empty. That net lost its
+non-default rule when the global router disabled it in the first round
+(``GRT-0273``) and was not among the nets the second round changed; why the
+router touched it was not found. The slew misses are the route stage's long
+column-assembler nets (``wire13290`` and its neighbours), which neither
+round's ``repair_design`` buffered. The setup miss is a scan input that the
+round's hold cells lengthened into ``u_group1``.
+
+Not run on either round: the bench, coverage, mutants, gate-level runs,
+power, IR drop, flat timing and scan shift. DRC was started on the second
+round at the end of the session.
