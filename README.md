@@ -29,20 +29,21 @@ and the review findings with the runs that cover them are in
 |---|---|---|
 | `rdx_group`, A | **SIGNOFF PASS**, 28 checks | g21 at f5f5317 (layout of g16), repeated at a686fa4 |
 | `rdx_group`, B | **SIGNOFF PASS**, 29 checks | g24, rebuilt byte-identical at 59f50c0 |
-| `agate_rdx`, A | **not signed off** | t12: first ECO round judged by a partial run, second round in progress |
+| `agate_rdx`, A | **not signed off** | t12 (two ECO rounds on t11's route, at 7114c84 to 4167280), partial sign-off run |
 | `agate_rdx`, B | **not run** | needs the closed A top |
 
 The partition is signed off in both steppings. The top is not. Its last whole
 sign-off run was t10 (t09 layout, SIGNOFF OPEN on ir, slack, clocks and
-electrical). The rebuilt layout of t11 went through the ECO round of run
-t12, which balanced the clock again on the extraction and trimmed and sized
-the hold cells; a partial sign-off run on it failed equivalence (both tile
-SRAMs' clock behind a clock gate, a fault of the tree stage) and left
-setup, hold, slew, clock-pin slew and skew open. A second ECO round
-(`make eco2-top`) moves the tile clocks off the gated branch and repairs on
-the first round's extraction; it was routing when this status was written.
-Each open item is listed under Open items, with its best figure and cause,
-and stands in `signoff/pending`.
+electrical). The rebuilt layout of t11 went through two ECO rounds in run
+t12: the first balanced the clock again on the extraction and trimmed and
+sized the hold cells, the second moved the tile SRAMs' clock off a gated
+branch (sign-off's equivalence check had found it gated, a fault of the tree
+stage) and repaired hold on the first round's extraction. A partial sign-off
+run on the result proves equivalence, and leaves setup (-57.5 ps), hold
+(-24.5 ps at FF), slew, clock-pin slew and skew open, with one clock net
+(the trunk's tap net) left open by the second round's route. Each open item
+is listed under Open items, with its best figure and cause, and stands in
+`signoff/pending`.
 
 The RTL is frozen at commit 5125eb4, with one change since (commit ff0832e,
 `parallel_case` in place of `unique case`, the same synthesized netlists; see
@@ -57,26 +58,26 @@ The table gives each target of the specification against the measured figure
 of each level and stepping, with the run that gave it; the runs' commits are
 listed below the table. Sign-off figures come from `signoff run` (its
 `report.json`), "own" marks the project's checks of `make signoff`. The top's
-A figures are those of the first ECO round of run t12, judged by a partial
-sign-off run (`--only` with every check but the bench, coverage, mutants,
-gate-level, power, IR and DRC ones), `make clock-report` and `make
-layout-metrics`, except where t09, t10 or t11 is named. B's targets differ from
+A figures are those of run t12 after its second ECO round, judged by a
+partial sign-off run (`--only` with every check but the bench, coverage,
+mutants, gate-level, power, IR and DRC ones), `make clock-report` and `make
+layout-metrics`, except where its first round, t09, t10 or t11 is named. B's targets differ from
 A's in hold uncertainty (10 ps) and max transition (110 ps on every net).
 Power and IR drop rest on the abstract SRAM models (5 mW per 256x64 SRAM, 12
 mW per 256x256 SRAM) and are estimates.
 
 | Target | Limit | rdx_group A | rdx_group B | agate_rdx A | agate_rdx B |
 |---|---|---|---|---|---|
-| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +19.5 ps (g21) | +22.5 ps (g24) | -223.4 ps, 2 endpoints (t12 first round; -87.2 ps in t11) | not run |
-| Hold WNS at SS, TT and FF (A 5 ps, B 10 ps uncertainty) | >= 0 ps | +7.0 ps (g21) | +8.9 ps at FF, +13.4 TT, +19.0 SS (g24) | -52.2 ps at FF, 1,625 endpoints (t12 first round; -27.8 ps on 125 in t11) | not run |
-| Max transition, all nets | 150 ps (B 110 ps) | met (g21) | met at 110 ps (g24) | 272 pins over 150 ps at SS, worst 1.505 ns (t12 first round; 2,112 in t11) | not run |
+| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +19.5 ps (g21) | +22.5 ps (g24) | -57.5 ps, 3 endpoints (t12; -87.2 ps in t11) | not run |
+| Hold WNS at SS, TT and FF (A 5 ps, B 10 ps uncertainty) | >= 0 ps | +7.0 ps (g21) | +8.9 ps at FF, +13.4 TT, +19.0 SS (g24) | -24.5 ps at FF on 40 endpoints, -4.6 ps at TT (t12; -27.8 ps on 125 in t11) | not run |
+| Max transition, all nets | 150 ps (B 110 ps) | met (g21) | met at 110 ps (g24) | 270 pins over 150 ps at SS, worst 595 ps (t12; 2,112 in t11) | not run |
 | Flat setup and hold through both levels (own) | >= 0 ps | | | setup -449 ps at SS, hold -9 ps at FF (t09) | not run |
-| Clock insertion from `clk`, SS (own) | 600 ps (700 `clk_reg`) | 227.5 to 272.6 ps inside (g16) | 272.9 ps (g24) | 582.5 ps, `clk_reg` 518.8 ps (t12 first round) | not run |
-| Clock skew, SS (own) | 100 ps | 45.1 ps (g16) | 45.3 ps (g24) | 135.7 ps, TT 117.2, FF 105.6 (t12 first round; 139.5 ps in t11) | not run |
-| Clock-pin slew at TT (registers) | 60 ps | 30.3 ps (g21) | met (g24) | 93.5 ps on 57 of 9,198 pins (t12 first round) | not run |
+| Clock insertion from `clk`, SS (own) | 600 ps (700 `clk_reg`) | 227.5 to 272.6 ps inside (g16) | 272.9 ps (g24) | 578.2 ps, `clk_reg` 512.7 ps (t12) | not run |
+| Clock skew, SS (own) | 100 ps | 45.1 ps (g16) | 45.3 ps (g24) | 136.9 ps, TT 125.5, FF 117.0 (t12; 139.5 ps in t11) | not run |
+| Clock-pin slew at TT (registers) | 60 ps | 30.3 ps (g21) | met (g24) | 93.5 ps on 56 of 9,198 pins (t12) | not run |
 | Clock slew at every tree pin, SS (own) | 85 ps | 55.9 ps (g16) | 55.9 ps (g24) | 206.6 ps (t12 first round; 226.9 ps in t11) | not run |
-| Port register skew | 50 ps | 19.5 ps (g21) | met (g24) | met (t12 first round) | not run |
-| Hold buffers, share of cell area (own) | <= 10% | 7.19% (g21) | 8.27% (g24) | 10.14%, 7,293 cells (t12 first round; 11.89% in t11) | not run |
+| Port register skew | 50 ps | 19.5 ps (g21) | met (g24) | met (t12) | not run |
+| Hold buffers, share of cell area (own) | <= 10% | 7.19% (g21) | 8.27% (g24) | 13.50%, 10,640 cells (t12; 10.14% after its first round, 11.89% in t11) | not run |
 | Existing cells moved by B (own) | <= 3% | | 0.03% (g24) | | not run |
 | Clock buffers added or moved by B (own) | none | | 0 and 0 (g24) | | not run |
 | Frozen logic, SRAMs, pins, grid, tree topology | unchanged | | 6 of 6 (g24) | | not run |
@@ -84,8 +85,8 @@ mW per 256x256 SRAM) and are estimates.
 | Supply rails joined to their straps (own) | every rail | | | 0 of 3,666 short (t11) | |
 | Static IR drop (est.) | 1% + 2% = 3% | 0.40% VDD, 0.36% VSS (g21) | within 1% (g24) | VSS 10.4% (t09); not measured on the t11 grid | not run |
 | Power at TT on the workload (est.) | | 39.3 mW (g21) | 39.4 mW (g24) | 192.5 mW with the partitions (t09) | not run |
-| DRC, LVS, routing | clean | clean (g21) | clean (g24) | LVS and routing pass, DRC not run (t12 first round); all clean in t09 | not run |
-| Equivalence of the final netlist to the RTL | proved | proved (g21) | proved (g24) | fails on both tile SRAMs' clk, gated by the tree stage (t12 first round); proved in t09 | not run |
+| DRC, LVS, routing | clean | clean (g21) | clean (g24) | the trunk's tap net open (routing, LVS); DRC not finished (t12); all clean in t09 | not run |
+| Equivalence of the final netlist to the RTL | proved | proved (g21) | proved (g24) | proved (t12, after the second round moved the tile clocks off a gated branch) | not run |
 | Synthesized cells | 24,000 / 18,000 planned | 20,092 (g21) | 20,092 (g24) | 28,783 (t11) | |
 | Records, listing beats and columns per 1,000 cycles | 1000 | 1000 (g21) | 1000 (g24) | 1000, 1000 (t09) | not run |
 | Bench runs passing (RTL) | all | 15 of 15 (g21 repeated) | 15 of 15 (g24) | 15 of 15 (through the command, faf62a6) | not run |
@@ -105,32 +106,37 @@ The following is open or known to be weak. Each sign-off miss of the top
 stands in `signoff/pending` with its figure from the last run that measured
 it; the project's own rows there carry the rest.
 
-- The top is not signed off (run t12, first ECO round). Its balance on the
-  extraction moved 185 leaves and both partition branches into a 30 ps
-  window as timed in the ECO session, and split 12 tree nets with repeaters.
-  The leaves behind those repeaters could not be timed until the wire to
-  each repeater was routed, and came out later: skew 135.7 ps at SS (limit
-  100), insertion 582.5 ps, tree-pin slew 206.6 ps (limit 85) on the far
-  half of a split net, and clock-pin slew 93.5 ps at TT on 57 pins (limit
-  60) behind unsized BUFx4 trims. The hold repair and the hold-cell trim
-  read those capture clocks early by the same wire, so 1,625 endpoints at
-  FF ended up to 52.2 ps short. A balance that holds on the routes needs
-  each repeater's wire estimated before it is routed, or a round of its own
-  ahead of the balance.
-- Equivalence on the top fails on both tile SRAMs' clk (runs t11 and t12):
-  the tree stage feeds each tile's buffer from the nearest register leaf,
-  which lay behind a column-assembler clock gate. The second ECO round's
-  step moves both buffers onto ungated nets; the tree stage itself still
-  picks the nearest leaf, gated or not.
-- Setup and slew on the top (t12, first round): -223.4 ps at SS on 2
-  endpoints and 272 pins over 150 ps, both from one BUFx2 of the round's own
-  slew repair on a 69 fF wire. The second round repairs on its extraction.
-- Hold buffers on the top: 10.14% of the cell area after the first round
-  (limit 10%; 11.89% in t11); the second round adds 3,337 delay cells
-  against the misses above. The short scan and register-to-register paths
-  between leaves need delay wherever the leaves differ.
-- Top IR drop: not measured on the t11 grid (the command's `ir` waits for a
-  gate-level activity run that did not finish in the t11 session); the last
+- The top's clock (run t12): skew 136.9 ps at SS (limit 100), clock-pin
+  slew 93.5 ps at TT on 56 pins (limit 60), tree-pin slew 206.6 ps at SS
+  (limit 85, first round). The first ECO round balanced 185 leaves and both
+  partition branches into a 30 ps window as timed in its session, and split
+  12 tree nets with repeaters. The leaves behind those repeaters could not
+  be timed until the wire to each repeater was routed, and came out later
+  (insertion 578.2 ps); the BUFx4 trims behind them were left unsized, and
+  the far half of one split gated feed still carries 206.6 ps. A balance
+  that holds on the routes needs each repeater's wire estimated before it
+  is routed, or a round of its own ahead of the balance.
+- Hold on the top (t12): -24.5 ps at FF on 40 endpoints. The first round's
+  hold repair and cell trim read the capture clocks behind the repeaters
+  early, and 1,625 endpoints at FF ended up to 52.2 ps short; the second
+  round's 3,337 delay cells took that to 40, and the hold buffers to 13.5%
+  of the cell area (limit 10%; 10.14% after the first round, 11.89% in t11).
+- Setup on the top (t12): -57.5 ps at SS on 3 endpoints, a scan input into
+  `u_group1` that the second round's hold cells lengthened.
+- Slew on the top (t12): 270 pins over 150 ps at SS, worst 595 ps, on the
+  route stage's long column-assembler nets, which `repair_design` in the
+  ECO sessions does not buffer.
+- The second round's route left the trunk's tap net (`clknet_trunk_tap14338`)
+  open at a partition delay buffer of the first round, with two minimum-area
+  markers on M6, while its own marker report was empty. The net was routed
+  in the first round's layout; why the router touched it was not found.
+- The tree stage feeds each tile SRAM's buffer from the nearest register
+  leaf, which lay behind a column-assembler clock gate in t11 and t12. The
+  ECO step moves such a buffer onto an ungated net, and the tree stage now
+  passes gated leaves over; t12 was built before that change to the tree
+  stage.
+- Top IR drop: not measured on the t11 grid, which t12 keeps (the command's
+  `ir` waits for a gate-level activity run, not run on t11 or t12); the last
   figure, VSS 10.4% in t09, came from straps that missed two rails, which
   `make pdn-vias` now finds joined (0 of 3,666 rails short).
 - Flat timing, scan shift and DRC of the top were last run on t09; LVS and
