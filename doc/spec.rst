@@ -624,6 +624,20 @@ run t11), and the step works in this order:
 In the same session, the route stage's hold cells whose own delay is below
 the hold slack behind them less 15 ps are taken out, one cell of a chain at
 a time, because they were placed against the placement estimate's arrivals.
+
+On the routes of run t12 the balance did not hold. The leaves behind the
+twelve repeaters were read early in the ECO session, because the wire up to
+each repeater is timed only once routed, and came out later: skew was 135.7
+ps at SS after the first round and 136.9 ps after the second (limit 100),
+with insertion at 578.2 ps. A balance on the extraction must therefore
+estimate each new repeater's wire, or split the tree in a round of its own
+before the leaves are balanced.
+
+Each tile SRAM's buffer is fed from the nearest register leaf that no clock
+gate drives. In runs t11 and t12 the nearest leaf of both tiles lay behind
+a column-assembler clock gate, which gated the SRAMs' clock; sign-off's
+equivalence check found it, and the second ECO round of t12 moved both
+buffers onto ungated nets of the same arrival.
 8.5 Top back end
 ----------------
 
