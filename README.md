@@ -6,15 +6,16 @@ SRAM, merges the four channel groups' records into a time-ordered listing
 stream and expands them into display columns, one record, one listing beat and
 one column per cycle at 1.0 GHz. It is built in ASAP7 as four hardened
 `rdx_group` partitions (four 256x64 SRAMs each) and the `agate_rdx` top (two
-256x256 tile SRAMs), about 109,000 cells in all.
+256x256 tile SRAMs), about 109,000 synthesized cells in all.
 
-<img src="runs/agate_rdx_final.png" alt="agate_rdx routed, run t11" width="360">
+<img src="runs/agate_rdx_final.png" alt="agate_rdx routed, run t12" width="360">
 
-The routed top of run t11: the four partitions in grey, the tile SRAMs in
-blue in the east column, the top's units by colour in the spine (router
-orange, merge green, column assembler red, registers purple) and the clock
-tree's buffers in black (`make picture-top-final`). `runs/agate_rdx_clock.png`
-draws its clock nets by part (`make clock-picture`), and
+The routed top of run t12 after its second ECO round: the four partitions in
+grey, the tile SRAMs in blue in the east column, the top's units by colour
+in the spine (router orange, merge green, column assembler red, registers
+purple) and the clock tree's buffers in black (`scripts/layout_picture.py`,
+as `make picture-top-final` runs it). `runs/agate_rdx_clock.png` draws the
+clock nets of run t11 by part (`make clock-picture`), and
 `runs/rdx_group_final.png` the routed partition.
 
 The specification is `doc/spec.rst`, the ports and registers are in
