@@ -213,6 +213,13 @@ column-assembler nets (``wire13290`` and its neighbours), which neither
 round's ``repair_design`` buffered. The setup miss is a scan input that the
 round's hold cells lengthened into ``u_group1``.
 
+``signoff run signoff/agate_rdx.toml --only drc`` on the second round, in
+a run of its own (33 minutes):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1996 s
+         note: the deck ran on 146 of the die's 729 windows; --seed draws others
+
 Not run on either round: the bench, coverage, mutants, gate-level runs,
-power, IR drop, flat timing and scan shift. DRC was started on the second
-round at the end of the session.
+power, IR drop, flat timing and scan shift.

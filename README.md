@@ -86,7 +86,7 @@ mW per 256x256 SRAM) and are estimates.
 | Supply rails joined to their straps (own) | every rail | | | 0 of 3,666 short (t11) | |
 | Static IR drop (est.) | 1% + 2% = 3% | 0.40% VDD, 0.36% VSS (g21) | within 1% (g24) | VSS 10.4% (t09); not measured on the t11 grid | not run |
 | Power at TT on the workload (est.) | | 39.3 mW (g21) | 39.4 mW (g24) | 192.5 mW with the partitions (t09) | not run |
-| DRC, LVS, routing | clean | clean (g21) | clean (g24) | the trunk's tap net open (routing, LVS); DRC not finished (t12); all clean in t09 | not run |
+| DRC, LVS, routing | clean | clean (g21) | clean (g24) | DRC passes (146 of 729 windows); the trunk's tap net open in routing and LVS (t12); all clean in t09 | not run |
 | Equivalence of the final netlist to the RTL | proved | proved (g21) | proved (g24) | proved (t12, after the second round moved the tile clocks off a gated branch) | not run |
 | Synthesized cells | 24,000 / 18,000 planned | 20,092 (g21) | 20,092 (g24) | 28,783 (t11) | |
 | Records, listing beats and columns per 1,000 cycles | 1000 | 1000 (g21) | 1000 (g24) | 1000, 1000 (t09) | not run |
@@ -140,8 +140,8 @@ it; the project's own rows there carry the rest.
   `ir` waits for a gate-level activity run, not run on t11 or t12); the last
   figure, VSS 10.4% in t09, came from straps that missed two rails, which
   `make pdn-vias` now finds joined (0 of 3,666 rails short).
-- Flat timing, scan shift and DRC of the top were last run on t09; LVS and
-  routing passed on t12's first round.
+- Flat timing and scan shift of the top were last run on t09. DRC passed on
+  t12's second round; LVS and routing passed on its first round.
 - B stepping of the top: not run, because it starts from the top's closed A
   database. The partition's B (g24) is signed off and its views are built.
   `make handoff` has run for the partition only (`handoff-group-a` and
