@@ -130,7 +130,7 @@ place-top: pdn-top
 BACK_LIB := flow/lib/corners.tcl
 
 .PHONY: cts-group route-group final-group views-group cts-tree-top cts-branch-top cts-top grt-top route-top final-top views-top
-.PHONY: eco-group eco-top eco2-top
+.PHONY: eco-group eco-top eco2-top eco3-top eco4-top
 
 cts-group: place-group
 	@$(STAGE) --name $(GROUP)/cts --log $(GROUP)/logs/5_cts.log \
@@ -261,13 +261,47 @@ eco2-top: eco-top
 	    --outputs $(TOP)/6_eco2.odb $(TOP_RUN) ECO_FROM=6_eco ECO_STAGE=6_eco2 ECO_STEPS=$(TOP_ECO2_STEPS) \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 
+# A third round sizes on the second round's extraction, where every net
+# that the first two changed is routed: drivers of slow signal nets (270
+# pins over 150 ps in t12), setup by sizing, the partition branches and
+# leaf drivers into one clock window, and delay buffers taken out of late
+# clock chains; then it trims hold cells that are no longer needed.
+TOP_ECO3_STEPS ?= flow/agate_rdx/eco3_steps.tcl
+TOP_ECO3_FILES := flow/agate_rdx/eco_resize.tcl flow/agate_rdx/eco_clock_window.tcl flow/agate_rdx/eco_hold_trim.tcl
+eco3-top: eco2-top
+	@$(STAGE) --name $(TOP)/6_eco3_pre --log $(TOP)/logs/6_eco3_pre.log \
+	    --inputs $(TOP)/6_eco2.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
+	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
+	    --outputs $(TOP)/6_eco3_pre.spef $(TOP_RUN) ECO_FROM=6_eco2 ECO_STAGE=6_eco3 ECO_PHASE=parasitics \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	@$(STAGE) --name $(TOP)/6_eco3 --log $(TOP)/logs/6_eco3.log \
+	    --inputs $(TOP)/6_eco2.odb $(TOP)/6_eco3_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
+	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO3_STEPS) $(TOP_ECO3_FILES) \
+	    --outputs $(TOP)/6_eco3.odb $(TOP_RUN) ECO_FROM=6_eco2 ECO_STAGE=6_eco3 ECO_STEPS=$(TOP_ECO3_STEPS) \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+
+# A fourth round runs the same steps on the third round's extraction, where
+# the leaves behind the third round's clock chains are routed and timed: it
+# sizes them into the window and repairs hold on them.
+eco4-top: eco3-top
+	@$(STAGE) --name $(TOP)/6_eco4_pre --log $(TOP)/logs/6_eco4_pre.log \
+	    --inputs $(TOP)/6_eco3.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
+	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
+	    --outputs $(TOP)/6_eco4_pre.spef $(TOP_RUN) ECO_FROM=6_eco3 ECO_STAGE=6_eco4 ECO_PHASE=parasitics \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	@$(STAGE) --name $(TOP)/6_eco4 --log $(TOP)/logs/6_eco4.log \
+	    --inputs $(TOP)/6_eco3.odb $(TOP)/6_eco4_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
+	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO3_STEPS) $(TOP_ECO3_FILES) \
+	    --outputs $(TOP)/6_eco4.odb $(TOP_RUN) ECO_FROM=6_eco3 ECO_STAGE=6_eco4 ECO_STEPS=$(TOP_ECO3_STEPS) \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+
 # The top finishes its last ECO database, the last repair on extracted
 # parasitics.
-final-top: eco2-top final-group
+final-top: eco4-top final-group
 	@$(STAGE) --name $(TOP)/final --log $(TOP)/logs/6_final.log \
-	    --inputs $(TOP)/6_eco2.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
+	    --inputs $(TOP)/6_eco4.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
 	             flow/lib/stage_finish.tcl \
-	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_eco2 \
+	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_eco4 \
 	    -- $(OPENROAD) flow/lib/stage_finish.tcl
 
 views-top: final-top

@@ -633,11 +633,61 @@ with insertion at 578.2 ps. A balance on the extraction must therefore
 estimate each new repeater's wire, or split the tree in a round of its own
 before the leaves are balanced.
 
-Each tile SRAM's buffer is fed from the nearest register leaf that no clock
-gate drives. In runs t11 and t12 the nearest leaf of both tiles lay behind
-a column-assembler clock gate, which gated the SRAMs' clock; sign-off's
-equivalence check found it, and the second ECO round of t12 moved both
-buffers onto ungated nets of the same arrival.
+The tree stage feeds each tile SRAM's buffer from the net of the nearest
+register leaf, gated or not. In runs t11 and t12 that leaf lay behind a
+column-assembler clock gate for both tiles, which gated the SRAMs' clock;
+sign-off's equivalence check found it, and the second ECO round
+(``flow/agate_rdx/eco_tile_clock.tcl``) moves both buffers onto ungated nets
+of the same arrival. The same choice belongs in the tree stage, where it
+would skip gated leaves; a change there reruns the top from its tree stage
+(about six hours of runs), so it waits for the next such rebuild, and the
+second round's step stands in for it until then.
+
+Third and fourth ECO rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the second round of run t12, the 27,287 ``clk`` sinks at SS spread
+from 441.3 to 578.2 ps, yet a 95 ps window held all but 379 of them: the
+early end was ``u_group0`` and ``u_group1``, whose branch reached their pins
+about 30 ps before that of ``u_group2`` and ``u_group3``, and the late end
+was 296 register sinks of the column assembler, the merge and the register
+file. The late ones sat behind the first round's repeaters, five BUFx12f that
+each drive 230 to 350 um of routed wire to leaf buffers spread over the die,
+up to 215 ps of slew at those buffers' inputs. The rounds' own slew repair
+had left 270 signal pins over 150 ps, nearly all BUFx2 cells that
+``repair_design`` put on long column-assembler and scan nets, each driving
+36 to 45 fF of routed wire.
+
+The third round (``make eco3-top``) therefore sizes before it inserts, on the
+second round's extraction, where a resized cell keeps its nets' extracted
+wires and is timed exactly:
+
+1. Every driver of a signal pin over 120 ps at SS takes the smallest cell of
+   its function and threshold voltage that brings its loads under 120 ps
+   (``flow/agate_rdx/eco_resize.tcl``). Flops, clock gates and the partitions
+   keep theirs; what remains is left to ``repair_design``.
+2. Tree nets whose buffer loads see more than 80 ps get a larger driver. Where
+   that is not enough, because the slew is the wire's own, the loads still
+   over 80 ps are split into groups no wider than 50 um, and each group gets
+   a chain of BUFx12f from the driver to its centre, one every 50 um, as the
+   builder spaces its own buffers (``flow/agate_rdx/eco_clock_window.tcl``).
+3. The window's floor is the earliest 1% of the top's own sinks or the
+   partitions' earliest register, whichever is lower; its ceiling lies 90 ps
+   above. The partition branch cells are sized towards the floor, each leaf
+   driver takes the size that puts its sinks inside the window with their
+   slew at most 55 ps at SS, and leaves still late lose delay buffers of the
+   chains in front of them, judged by the arrivals read before, less each
+   removed buffer's own delay.
+4. The route stage's and the earlier rounds' hold cells that the extraction
+   shows unneeded are taken out, as in the first round.
+
+The leaves behind a new chain are timed without its wire until it is routed,
+so they are left out of the third round's window, and a fourth round (``make
+eco4-top``) runs the same steps on the third round's extraction, where they
+are routed. A ``repair_timing -setup`` in the third round's steps made the
+stage's ``repair_design`` stop with RSZ-0074 (a global route that reached one
+of its net's two pins); without it the session went through, so setup is
+left to the stage's own repair.
 8.5 Top back end
 ----------------
 

@@ -135,30 +135,10 @@ puts "cts: [dict size $group_columns] partition branches"
 # Each tile gets a buffer of its own, fed from the net that feeds the
 # register leaf buffer nearest to its clock pin, so that it is clocked with
 # the flops around it. The buffer sits beside that leaf buffer and drives
-# the wire to the pin. Leaves behind a clock gate are passed over: in runs
-# t11 and t12 the nearest leaf of both tiles was a column assembler's gated
-# one, and sign-off's equivalence check found the tiles' clk gated.
-proc behind_gate {net} {
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return 0
-        }
-        set master [[[$driver getInst] getMaster] getName]
-        if {[string match ICG* $master]} {
-            return 1
-        }
-        if {![string match BUF* $master]} {
-            return 0
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return 0
-}
-
+# the wire to the pin.
 set leaves {}
 foreach inst [$db_block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]] || [behind_gate [[$inst findITerm A] getNet]]} {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
         continue
     }
     lappend leaves $inst
