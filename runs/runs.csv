@@ -41,3 +41,4 @@ g24,rdx_group_b,signoff,0.0,0.0,8.9,0,0,3778.3,,B stepping ECO on g21 with hold 
 t12,agate_rdx,eco,-223.4,-231.2,-213.3,0,0,6685.7,42688,first ECO round on t11's routed database at 7114c84..59f50c0: clock balanced on the extraction (160 leaf drivers resized 185 leaf and 4 partition delay buffers 12 tree nets split) 2963 route-stage hold cells trimmed 2349 sized hold cells added 7420 nets rerouted; DRT-1231 recovered once; route 98 min peak 20.3 GB; session figures (hold mixes corners)
 t12,agate_rdx,final,-223.4,,-52.2,0,,6685.7,42688,partial sign-off (all but bench coverage mutants gatesim power ir drc): FAIL on equiv (tile SRAM clk behind a clock gate since t11) open slack clocks electrical; setup 2 endpoints hold 1625 at FF; 272 slew pins; clock-report skew 135.7 ps insertion 582.5 ps at SS; hold buffers 10.14% (7293); tree-pin slew 206.6 ps
 t12,agate_rdx,final,-57.5,,-24.5,0,,6954.8,46132,second ECO round at 4167280 (make eco2-top then final-top): tile SRAM clocks moved off a gated branch (equiv proved) 3337 hold cells 97 slew buffers 5136 nets rerouted route 22 min; partial sign-off FAIL on routing lvs parasitics (trunk tap net open) open slack clocks electrical; hold 40 endpoints at FF; 270 slew pins; clock-report skew 136.9 ps insertion 578.2 ps at SS; hold buffers 13.50% (10640); DRC pass (146 of 729 windows)
+t12,agate_rdx,ir,,,,,,,,signoff run --only power,ir on the second ECO round (build/signoff/ir_t12): power 192.6 mW at TT (estimate: SRAM power from Liberty); IR drop VDD 1.75% VSS 1.71% (limit 2%) static; make ir-sum with the partition of g21: VDD 2.15% VSS 2.07% (limit 3%); make ir-map wrote runs/agate_rdx_ir.png

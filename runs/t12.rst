@@ -223,3 +223,29 @@ a run of its own (33 minutes):
 
 Not run on either round: the bench, coverage, mutants, gate-level runs,
 power, IR drop, flat timing and scan shift.
+
+Power and IR drop
+-----------------
+
+``signoff run signoff/agate_rdx.toml --only power,ir -j 3 --out
+build/signoff/ir_t12`` on the second round's layout (power 34 minutes, IR 36
+minutes), then ``make ir-sum`` on this run and the partition's g21 run, and
+``make ir-map IR_MAP_DIR=build/signoff/ir_t12/ir``:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 2033 s
+   FAIL  ir           2 of 3 items passed, 2151 s
+         fail pending/drop/VSS: nothing fails under the pending row agate_rdx:ir:drop/VSS: remove the row
+   figures: power_mw=192.64
+   drop/VDD pass 1.7487 % (at most 2), 12.2 mV at u_group1 (54.432, 211.863)
+   drop/VSS pass 1.71 % (at most 2), 12 mV at u_group0 (54.432, 57.753)
+   ir_drop_VDD_pct    2.147   3.000 PASS
+   ir_drop_VSS_pct    2.068   3.000 PASS
+
+The rebuilt grid, with every rail joined to its straps (make pdn-vias),
+brings the VSS drop from 10.4% (t09) to 1.71%; the worst points are the
+partitions' supply pins. The run's only failure was the pending row for the
+old VSS drop, which is removed, with the IR sum's. The figures rest on the
+SRAMs' Liberty power, so they are estimates, and the grid is frozen through
+the later ECO rounds. The map is ``runs/agate_rdx_ir.png``.
