@@ -281,8 +281,10 @@ eco3-top: eco2-top
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 
 # A fourth round runs the same steps on the third round's extraction, where
-# the leaves behind the third round's clock chains are routed and timed: it
-# sizes them into the window and repairs hold on them.
+# the leaves behind the third round's clock chains are routed and timed, and
+# cuts the signal nets that sizing left over the limit with buffers.
+TOP_ECO4_STEPS ?= flow/agate_rdx/eco4_steps.tcl
+TOP_ECO4_FILES := $(TOP_ECO3_FILES) flow/agate_rdx/eco_signal_split.tcl
 eco4-top: eco3-top
 	@$(STAGE) --name $(TOP)/6_eco4_pre --log $(TOP)/logs/6_eco4_pre.log \
 	    --inputs $(TOP)/6_eco3.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
@@ -291,8 +293,8 @@ eco4-top: eco3-top
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 	@$(STAGE) --name $(TOP)/6_eco4 --log $(TOP)/logs/6_eco4.log \
 	    --inputs $(TOP)/6_eco3.odb $(TOP)/6_eco4_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO3_STEPS) $(TOP_ECO3_FILES) \
-	    --outputs $(TOP)/6_eco4.odb $(TOP_RUN) ECO_FROM=6_eco3 ECO_STAGE=6_eco4 ECO_STEPS=$(TOP_ECO3_STEPS) \
+	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO4_STEPS) $(TOP_ECO4_FILES) \
+	    --outputs $(TOP)/6_eco4.odb $(TOP_RUN) ECO_FROM=6_eco3 ECO_STAGE=6_eco4 ECO_STEPS=$(TOP_ECO4_STEPS) \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 
 # The top finishes its last ECO database, the last repair on extracted
