@@ -684,7 +684,15 @@ wires and is timed exactly:
 The leaves behind a new chain are timed without its wire until it is routed,
 so they are left out of the third round's window, and a fourth round (``make
 eco4-top``) runs the same steps on the third round's extraction, where they
-are routed. A ``repair_timing -setup`` in the third round's steps made the
+are routed. Sizing cannot help a net whose slew is its routed wire's own
+(68 nets stayed over 150 ps as BUFx24 in the third round), so the fourth
+round also cuts each such net with ceil(sqrt(slew / 100 ps)) - 1 BUFx6f on
+the way from the driver to each group of slow loads
+(``flow/agate_rdx/eco_signal_split.tcl``), since a wire's own slew grows
+with the square of its length, and legalizes those buffers at once with
+every other cell held. Left where they were inserted, some over the
+partitions, they kept the global router's maze route busy for 29 minutes
+until the session was stopped. A ``repair_timing -setup`` in the third round's steps made the
 stage's ``repair_design`` stop with RSZ-0074 (a global route that reached one
 of its net's two pins); without it the session went through, so setup is
 left to the stage's own repair.

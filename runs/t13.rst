@@ -1,0 +1,89 @@
+t13: the top's third and fourth ECO rounds, sizing on the extraction
+=====================================================================
+
+Rounds 3 and 4 ran on the second round of run t12 (``6_eco2.odb``, kept by
+content hash) in the project's main build folder, at commits 8623c38 and
+c555e0c:
+
+.. code-block:: text
+
+   make eco3-top THREADS=8 THREADS_TOP=10
+   make eco4-top THREADS=8 THREADS_TOP=10
+
+The tree stage was put back to its t12 form (commit 8623c38), because its
+change for the tile SRAMs' clock would have rerun the top from the tree
+stage; the second round's step keeps the tiles on ungated nets.
+
+What t12 left
+-------------
+
+Two sessions of ``sta`` on t12's sign-off netlist and extraction read the
+clock and the slow nets at SS. A 95 ps window held all but 379 of the 27,287
+``clk`` sinks: 81 early ones in ``u_group0`` and ``u_group1``, whose branch
+reached their pins about 30 ps before the other column's, and 296 late ones
+in the column assembler, the merge and the register file. Every late sink sat
+behind one of the first round's five repeaters (``clk_repeat_*``, BUFx12f),
+which drive 230 to 350 um of routed wire to leaf buffers spread over the die,
+127 to 215 ps of slew at their inputs, or behind chains of two to four BUFx4
+delay buffers. The slow signal nets were BUFx2 cells of the first two
+rounds' ``repair_design`` driving 36 to 45 fF of routed wire, up to 218 um
+for a load 110 um away (``u_col_asm/wire29092``, ``wire29057``), and the
+setup miss ran through two of them into ``u_group1``'s scan input.
+
+Round 3
+-------
+
+Four tries of the round's session were needed to get its steps right; each
+stopped or was stopped before its route:
+
+- ``sta::equiv_cells`` compares two cells; the sizing step now finds a cell's
+  larger sizes by the kit's naming (function, drive, threshold voltage).
+- The partitions' own insertion behind their pins had been taken from the
+  specification's table of the partition's early runs (227.5 to 272.6 ps);
+  the top's clock report reads it through the hierarchy as 208.3 to 253.7 ps
+  after the pin, and the step uses those.
+- The stage's ``repair_design`` stopped with RSZ-0074 ("Failed to build tree
+  from global routes ... found route to 1 pins, expected 2") on ``net36`` and
+  then on ``slice_data[72]``. Five sessions of the same database and
+  extraction isolated it: sizing, then the stage's hold cells and
+  ``repair_design`` went through, with or without an incremental route
+  between them; the same with a ``repair_timing -setup`` (sizing moves only)
+  after the sizing stopped with RSZ-0074 on ``net36``. The step's
+  ``repair_timing`` was taken out, and setup is left to the stage's own.
+- A first form of the chains placed one buffer between a repeater and the
+  centre of all its slow loads, which lay 10 um from the repeater; the loads
+  are now grouped, at most 50 um across, and each group gets its own chain.
+
+.. code-block:: text
+
+   resize: 340 signal nets with a load over 120.0 ps at SS
+   resize: 268 drivers resized, 145 nets still over 120.0 ps
+   window: before, sinks from 441.3 to 578.2 ps at SS (136.9 ps)
+   window: floor 461.6 ps, ceiling 551.6 ps, 8931 top sinks, 4 partitions
+   window: tree net clknet_repeat_623022, BUFx12f_ASAP7_75t_L to BUFx24_ASAP7_75t_L, load slew 215.3 to 204.5 ps
+   window: 20 chains put in
+   window: 416 leaves behind the chains left to the next round
+   window: branch clk_group_0, BUFx12f_ASAP7_75t_L,BUFx4_ASAP7_75t_L,BUFx4_ASAP7_75t_L to BUFx10_ASAP7_75t_L,BUFx4_ASAP7_75t_L,BUFx4_ASAP7_75t_L, partitions from 441.6 to 446.4 ps
+   window: 90 leaf drivers resized
+   window: expected at SS, top sinks 440.8 to 535.4 ps, partitions 446.4 to 518.6 ps, 0 top sinks above the ceiling
+   hold trim: 3192 delay cells removed, margin 15.0 ps
+   eco: 1183 hold delay cells inserted, 2 endpoints below the margin without setup room
+   eco: 34 hold delay cells inserted, 2 endpoints below the margin without setup room
+   [INFO RSZ-0034] Found 77 slew violations.
+   [INFO RSZ-0038] Inserted 3 buffers in 77 nets.
+   eco: 8568 nets rerouted, -1937 cells added
+   eco: 0 DRC markers after the detailed route, on 0 nets
+
+Upsizing the five repeaters to BUFx24 took 5 to 15 ps off their loads' slew,
+so their slew is the wire's own, and 35 BUFx12f went in as 20 chains. Sizing
+left 68 signal nets over 150 ps as BUFx24 (``u_col_asm/wire29092`` from 595
+to 454 ps): the same wire-bound case. The route took 16 minutes (peak 20.0
+GB) and left no marker.
+
+On its extraction (read by round 4's session) the ``clk`` sinks spread from
+442.1 to 623.1 ps at SS: two leaves behind the longest chain came out late: its
+points over a partition lay in no row, so the legalizer moved the first
+two buffers 36 um each, to either end, and the first drove 118 um of wire to
+the second, and every other sink lay
+between 442.1 and 554.9 ps. Sizing had moved the first branch's partitions
+to 472.6 ps and the second's to 471.9 ps.
