@@ -130,7 +130,7 @@ place-top: pdn-top
 BACK_LIB := flow/lib/corners.tcl
 
 .PHONY: cts-group route-group final-group views-group cts-tree-top cts-branch-top cts-top grt-top route-top final-top views-top
-.PHONY: eco-group eco-top eco2-top eco3-top eco4-top
+.PHONY: eco-group eco-top eco2-top eco3-top eco4-top eco5-top
 
 cts-group: place-group
 	@$(STAGE) --name $(GROUP)/cts --log $(GROUP)/logs/5_cts.log \
@@ -297,13 +297,28 @@ eco4-top: eco3-top
 	    --outputs $(TOP)/6_eco4.odb $(TOP_RUN) ECO_FROM=6_eco3 ECO_STAGE=6_eco4 ECO_STEPS=$(TOP_ECO4_STEPS) \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 
+# A fifth round repairs hold and setup on the fourth round's extraction,
+# with no steps: the fourth round's hold cells were placed while the leaves
+# behind its one new clock chain were timed without its wire.
+eco5-top: eco4-top
+	@$(STAGE) --name $(TOP)/6_eco5_pre --log $(TOP)/logs/6_eco5_pre.log \
+	    --inputs $(TOP)/6_eco4.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
+	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
+	    --outputs $(TOP)/6_eco5_pre.spef $(TOP_RUN) ECO_FROM=6_eco4 ECO_STAGE=6_eco5 ECO_PHASE=parasitics \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	@$(STAGE) --name $(TOP)/6_eco5 --log $(TOP)/logs/6_eco5.log \
+	    --inputs $(TOP)/6_eco4.odb $(TOP)/6_eco5_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
+	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
+	    --outputs $(TOP)/6_eco5.odb $(TOP_RUN) ECO_FROM=6_eco4 ECO_STAGE=6_eco5 ECO_STEPS= \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+
 # The top finishes its last ECO database, the last repair on extracted
 # parasitics.
-final-top: eco4-top final-group
+final-top: eco5-top final-group
 	@$(STAGE) --name $(TOP)/final --log $(TOP)/logs/6_final.log \
-	    --inputs $(TOP)/6_eco4.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
+	    --inputs $(TOP)/6_eco5.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
 	             flow/lib/stage_finish.tcl \
-	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_eco4 \
+	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_eco5 \
 	    -- $(OPENROAD) flow/lib/stage_finish.tcl
 
 views-top: final-top
