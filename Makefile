@@ -130,7 +130,7 @@ place-top: pdn-top
 BACK_LIB := flow/lib/corners.tcl
 
 .PHONY: cts-group route-group final-group views-group cts-tree-top cts-branch-top cts-top grt-top route-top final-top views-top
-.PHONY: eco-group eco-top eco2-top eco3-top eco4-top eco5-top
+.PHONY: eco-group eco-top eco2-top eco3-top eco4-top eco5-top eco6-top eco7-top
 
 cts-group: place-group
 	@$(STAGE) --name $(GROUP)/cts --log $(GROUP)/logs/5_cts.log \
@@ -312,13 +312,43 @@ eco5-top: eco4-top
 	    --outputs $(TOP)/6_eco5.odb $(TOP_RUN) ECO_FROM=6_eco4 ECO_STAGE=6_eco5 ECO_STEPS= \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 
+# A sixth round feeds again, along the spine and the channels, the clock
+# chains of rounds 3 and 4 that crossed a partition (the legalizer had moved
+# their buffers to either end: skew 265.2 ps at SS after round 4), and a
+# seventh, without steps, repairs hold on its extraction.
+TOP_ECO6_STEPS ?= flow/agate_rdx/eco6_steps.tcl
+eco6-top: eco5-top
+	@$(STAGE) --name $(TOP)/6_eco6_pre --log $(TOP)/logs/6_eco6_pre.log \
+	    --inputs $(TOP)/6_eco5.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
+	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
+	    --outputs $(TOP)/6_eco6_pre.spef $(TOP_RUN) ECO_FROM=6_eco5 ECO_STAGE=6_eco6 ECO_PHASE=parasitics \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	@$(STAGE) --name $(TOP)/6_eco6 --log $(TOP)/logs/6_eco6.log \
+	    --inputs $(TOP)/6_eco5.odb $(TOP)/6_eco6_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
+	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO6_STEPS) \
+	             flow/agate_rdx/eco_clock_channel.tcl \
+	    --outputs $(TOP)/6_eco6.odb $(TOP_RUN) ECO_FROM=6_eco5 ECO_STAGE=6_eco6 ECO_STEPS=$(TOP_ECO6_STEPS) \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+
+eco7-top: eco6-top
+	@$(STAGE) --name $(TOP)/6_eco7_pre --log $(TOP)/logs/6_eco7_pre.log \
+	    --inputs $(TOP)/6_eco6.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
+	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
+	    --outputs $(TOP)/6_eco7_pre.spef $(TOP_RUN) ECO_FROM=6_eco6 ECO_STAGE=6_eco7 ECO_PHASE=parasitics \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	@$(STAGE) --name $(TOP)/6_eco7 --log $(TOP)/logs/6_eco7.log \
+	    --inputs $(TOP)/6_eco6.odb $(TOP)/6_eco7_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
+	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
+	    --outputs $(TOP)/6_eco7.odb $(TOP_RUN) ECO_FROM=6_eco6 ECO_STAGE=6_eco7 ECO_STEPS= \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+
 # The top finishes its last ECO database, the last repair on extracted
 # parasitics.
-final-top: eco5-top final-group
+final-top: eco7-top final-group
 	@$(STAGE) --name $(TOP)/final --log $(TOP)/logs/6_final.log \
-	    --inputs $(TOP)/6_eco5.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
+	    --inputs $(TOP)/6_eco7.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
 	             flow/lib/stage_finish.tcl \
-	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_eco5 \
+	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_eco7 \
 	    -- $(OPENROAD) flow/lib/stage_finish.tcl
 
 views-top: final-top

@@ -92,9 +92,9 @@ $(B_ROOT)/build:
 	@ln -sfn $(CURDIR)/$(GROUP_B) $(B_ROOT)/build/rdx_group
 	@ln -sfn $(CURDIR)/$(TOP_B) $(B_ROOT)/build/agate_rdx
 
-eco-top-b: eco5-top final-top views-group-b b-sources | $(B_ROOT)/build
+eco-top-b: eco7-top final-top views-group-b b-sources | $(B_ROOT)/build
 	@mkdir -p $(TOP_B)/from_a
-	@cmp -s $(TOP)/6_eco5.odb $(TOP_B)/6_route.odb || cp $(TOP)/6_eco5.odb $(TOP_B)/6_route.odb
+	@cmp -s $(TOP)/6_eco7.odb $(TOP_B)/6_route.odb || cp $(TOP)/6_eco7.odb $(TOP_B)/6_route.odb
 	@cmp -s $(TOP)/1_synth.v $(TOP_B)/1_synth.v || cp $(TOP)/1_synth.v $(TOP_B)/1_synth.v
 	@cmp -s $(TOP)/6_final.odb $(TOP_B)/from_a/6_final.odb || cp $(TOP)/6_final.odb $(TOP_B)/from_a/6_final.odb
 	@$(STAGE) --name $(TOP_B)/eco_pre --log $(TOP_B)/logs/6_eco_pre.log \
