@@ -87,3 +87,73 @@ two buffers 36 um each, to either end, and the first drove 118 um of wire to
 the second, and every other sink lay
 between 442.1 and 554.9 ps. Sizing had moved the first branch's partitions
 to 472.6 ps and the second's to 471.9 ps.
+
+Round 4
+-------
+
+A first try of the round cut the slow signal nets and ended the incremental
+global route after its steps; the router spent 29 minutes in its maze route
+(``updateDirtyRoutes``, read with gdb) and the session was stopped. The
+round now legalizes its split buffers at once, every other cell held, and
+ends the route only in the stage, where it took a minute.
+
+.. code-block:: text
+
+   resize: 148 signal nets with a load over 120.0 ps at SS
+   resize: 43 drivers resized, 111 nets still over 120.0 ps
+   signal split: 67 nets with loads over 140.0 ps at SS
+   signal split: 72 buffers on 68 groups of loads
+   window: before, sinks from 442.1 to 623.1 ps at SS (181.0 ps)
+   window: 1 chains put in
+   window: after resizing, sinks from 443.5 to 545.6 ps at SS (102.1 ps)
+   window: 1 delay buffers taken out of the chains, 25.5 ps of delay
+   hold trim: 906 delay cells removed, margin 15.0 ps
+   eco: 786 hold delay cells inserted, 2 endpoints below the margin without setup room
+   eco: 3406 nets rerouted, -28 cells added
+   eco: 0 DRC markers after the detailed route, on 0 nets
+
+The route took 11 minutes. ``make views-top``, a sign-off run (stopped after
+its first checks, below), ``make clock-report`` and ``make layout-metrics``
+then read:
+
+.. code-block:: text
+
+   PASS  parasitics (no open net: the trunk's tap net is routed again)
+   fail slew/func/SS: 142 pins over; worst u_col_asm/split_59_130466/A 0.4876 ns (at most 0.15)
+   fail setup/func/SS: -0.024761 ns (at least 0), scan_in[13] to u_group3/scan_in[1]; 2 of 20844 endpoints miss
+   fail hold/func/FF: -0.079562 ns (at least 0), u_col_asm/slice_mem[0][250]$_DFFE_PP_/QN to u_col_asm/write_data[55]$_DFFE_PP_/D; 32 of 20842 endpoints miss
+   clock_insertion_clk_SS_ps              705.1     600.0 FAIL
+   clock_skew_clk_SS_ps                   265.2     100.0 FAIL
+   clock_skew_clk_TT_ps                   217.1     100.0 FAIL
+   clock_skew_clk_FF_ps                   189.6     100.0 FAIL
+   hold_buffer_area_pct                   11.01     10.00 FAIL
+   clock_slew_func_SS_ps                  234.0      85.0 FAIL
+
+Slew fell from 270 to 142 pins and setup from -57.5 to -24.8 ps, and the
+trunk's tap net is routed, but the clock got worse. Both failures have one
+cause: a straight line from the east column to the channel west of the
+south-east partition crosses that partition, where no row lies, so the
+legalizer moved the buffers placed on it to either end. The split buffers of
+the column assembler's long nets ended beside their drivers or their loads
+(``u_col_asm/split_59_130466`` at x = 223.3 um, its driver at 114.9 um, 225
+um of wire between them), and the clock chain to two leaf buffers of the
+column assembler's gated branch (22 ``write_data`` flops) ran 109 um over
+the partition through six buffers, which put those flops at 705.1 ps at SS.
+The hold misses are paths into the same flops, repaired while their new
+chain was timed without wire. The sign-off run was stopped once these were
+read, since the next rounds change the layout.
+
+Round 5
+-------
+
+``make eco5-top``: the stage without steps on round 4's extraction.
+
+.. code-block:: text
+
+   eco: 65 hold delay cells inserted, 1 endpoints below the margin without setup room
+   eco: 32 hold delay cells inserted, 1 endpoints below the margin without setup room
+   eco: 30 hold delay cells inserted, 1 endpoints below the margin without setup room
+   [INFO RSZ-0034] Found 67 slew violations.
+   [INFO RSZ-0038] Inserted 8 buffers in 67 nets.
+   eco: 209 nets rerouted, 137 cells added
+   eco: 0 DRC markers after the detailed route, on 0 nets
