@@ -692,7 +692,29 @@ the way from the driver to each group of slow loads
 with the square of its length, and legalizes those buffers at once with
 every other cell held. Left where they were inserted, some over the
 partitions, they kept the global router's maze route busy for 29 minutes
-until the session was stopped. A ``repair_timing -setup`` in the third round's steps made the
+until the session was stopped.
+
+The fourth round's clock chain and split buffers failed in the same way:
+their straight lines from the east column to the channel west of the
+south-east partition crossed that partition, where no row lies, so the
+legalizer moved the buffers to either end. The chain put 22 ``write_data``
+flops of the column assembler at 705.1 ps at SS (skew 265.2 ps), and the
+split buffers left their long wires whole. A fifth round repaired hold
+alone; a sixth (``flow/agate_rdx/eco_clock_channel.tcl``) takes out every
+tree net whose single load lies over 80 um away across a partition, with the
+buffers that served only it and those behind it that only passed the clock
+on, and feeds the load again from its gated branch's first buffer through
+BUFx12f along the spine and down the channel; a seventh repaired hold alone.
+After the seventh round, skew is 95.7, 75.9 and 67.6 ps at SS, TT and FF
+and insertion 541.8 ps at SS (run t13).
+
+The column assembler's logic lies both in the channel west of the
+south-east partition and in the east column (the layout picture of run
+t13), so its nets between the two cross that partition, and no buffer can
+cut them: 142 to 147 pins stayed over 150 ps at SS on such
+nets. The cure is in placement, a region that keeps the column assembler
+in the east column and the spine's east end, and it needs the top rebuilt
+from its placement. A ``repair_timing -setup`` in the third round's steps made the
 stage's ``repair_design`` stop with RSZ-0074 (a global route that reached one
 of its net's two pins); without it the session went through, so setup is
 left to the stage's own repair.

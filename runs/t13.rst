@@ -157,3 +157,100 @@ Round 5
    [INFO RSZ-0038] Inserted 8 buffers in 67 nets.
    eco: 209 nets rerouted, 137 cells added
    eco: 0 DRC markers after the detailed route, on 0 nets
+
+Rounds 6 and 7
+--------------
+
+``make eco7-top`` ran the sixth round (``flow/agate_rdx/eco_clock_channel.tcl``
+on round 5's extraction) and the seventh, without steps, on the sixth's.
+
+.. code-block:: text
+
+   channel: 1 tree nets cross a partition over more than 80.0 um
+   channel: clk_chain_0_130476 taken out, it fed clk_chain_0_230477 alone
+   channel: clk_chain_14_129170 taken out, it fed clk_chain_0_230477 alone
+   channel: clk_chain_0_330478 taken out behind clk_chain_0_230477
+   channel: clk_chain_14_229171 taken out behind clk_chain_0_230477
+   channel: clk_chain_14_329172 taken out behind clk_chain_0_230477
+   channel: clk_chain_0_230477 fed from clknet_0_u_col_asm\/_09726_ through 2 BUFx12f over 103.4 um
+   channel: clk_channel_131421 at (114.4, 104.5)
+   channel: clk_channel_031420 at (137.2, 117.7)
+   eco: 10 hold delay cells inserted, 1 endpoints below the margin without setup room
+   eco: 74 nets rerouted, 26 cells added
+   eco: 0 DRC markers after the detailed route, on 0 nets
+   (round 7)
+   eco: 24 hold delay cells inserted, 1 endpoints below the margin without setup room
+   [INFO RSZ-0038] Inserted 8 buffers in 66 nets.
+   eco: 68 nets rerouted, 32 cells added
+   eco: 0 DRC markers after the detailed route, on 0 nets
+
+The step was first run in a session of round 4's database, where it found
+the same net and placed the same two buffers. The routes took 9 and about 5
+minutes.
+
+B stepping on t13
+-----------------
+
+``make eco-top-b``, ``make views-top-b`` at cc544b9: the B ECO on round 7's
+routed database, built on the partition's B views (run g24), with B's SDCs
+(hold uncertainty 10 ps, max transition 110 ps) and the step
+``flow/lib/eco_clock_resize.tcl``.
+
+.. code-block:: text
+
+   eco_clock_resize: target 100.0 ps at SS on every clock net
+   eco_clock_resize: resized clknet_trim_50714854  156.4 ->  100.0 ps, clk_trim_50714865 BUFx2_ASAP7_75t_L -> BUFx5_ASAP7_75t_L
+   eco_clock_resize: over target clknet_clkbuf_u_col_asm_u_tile1_u_ram  197.0 ps, clkbuf_u_col_asm_u_tile1_u_ram (BUFx2_ASAP7_75t_L) has no larger size that fits
+   eco: 1280 hold delay cells inserted, 3 endpoints below the margin without setup room
+   [INFO RSZ-0034] Found 588 slew violations.
+   [INFO RSZ-0039] Resized 231 instances.
+   [INFO RSZ-0038] Inserted 394 buffers in 405 nets.
+   eco: 89 hold delay cells inserted, 3 endpoints below the margin without setup room
+   eco: 3730 nets rerouted, 1843 cells added
+   eco: 0 DRC markers after the detailed route, on 0 nets
+
+The route took 13 minutes. ``signoff run signoff/agate_rdx_b.toml --only``
+with every check but the bench, coverage, mutants, gate-level, power, IR and
+DRC ones (``--out build/signoff/agate_rdx_b``), then ``make check-top-b``,
+``make clock-report-b``, ``make layout-metrics-b`` and ``make
+flat-timing-b``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL agate_rdx_b (not signed off): 17 passed; failed: frozen, slack, clocks, electrical
+   fail slew/func/SS: 705 pins over; worst split_28_130432/A 0.625 ns (at most 0.11)
+   fail setup/func/SS: -0.014392 ns (at least 0), scan_in[4] to u_group1/scan_in[0]; 2 of 20844 endpoints miss
+   fail output_setup/func/SS: -0.019685 ns (at least 0), u_group1/scan_out[0] to scan_out[4]; 1 of 396 endpoints miss
+   hold/func/SS pass 0.017037 ns; hold/func/TT pass 0.012673 ns; hold/func/FF pass 0.00228 ns
+   fail slew/func/TT: 91.267 ps (at most 60), u_col_asm/queue_mem[0][50]$_DFFE_PP_/CLK; 66 of 9198 pins over
+   fail clock_tree: 3 changes ... frozen.except allows 2 changes
+   moved_cells_pct                               0.24      3.00 PASS
+   clock_cells_added                                0         0 PASS
+   clock_cells_moved                                0         0 PASS
+   clock_cells_removed                              0         0 PASS
+   hold_buffer_area_pct                         12.20     10.00 FAIL
+   clock_skew_clk_SS_ps                    95.4     100.0 PASS
+   clock_insertion_clk_SS_ps              558.6     600.0 PASS
+   clock_slew_func_SS_ps                  198.5      85.0 FAIL
+   flat_setup_wns_func_SS_ns             -0.044     0.000 FAIL
+   flat_hold_wns_func_FF_ns               0.000     0.000 PASS
+
+The frozen check's three changes were the resized leaf-trim buffers
+(``clk_trim_*``), which the B configuration's ``except`` did not name; with
+them named (and the reason given there), ``signoff run
+signoff/agate_rdx_b.toml --only frozen`` passed 11 of 11 items. Routing,
+LVS, parasitics, equivalence and the SDC checks pass. Hold is met at every
+corner with 10 ps of uncertainty. The partition's B stepping itself is run
+g24.
+
+Release runs of the partition
+-----------------------------
+
+``signoff run signoff/rdx_group.toml --release`` and ``signoff run
+signoff/rdx_group_b.toml --release`` on the project build (the layouts of g21
+and g24), each in its own folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS rdx_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rdx_group_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
