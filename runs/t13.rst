@@ -221,9 +221,12 @@ flat-timing-b``:
    fail slew/func/SS: 705 pins over; worst split_28_130432/A 0.625 ns (at most 0.11)
    fail setup/func/SS: -0.014392 ns (at least 0), scan_in[4] to u_group1/scan_in[0]; 2 of 20844 endpoints miss
    fail output_setup/func/SS: -0.019685 ns (at least 0), u_group1/scan_out[0] to scan_out[4]; 1 of 396 endpoints miss
-   hold/func/SS pass 0.017037 ns; hold/func/TT pass 0.012673 ns; hold/func/FF pass 0.00228 ns
+   hold/func/SS pass 0.017037 ns (at least 0), u_merge/fifo_mem[2][134]$_DFFE_PP_/QN to u_merge/fifo_mem[2][284]$_DFFE_PP_/SI
+   hold/func/TT pass 0.012673 ns (at least 0), u_merge/fifo_mem[2][511]$_DFFE_PP_/QN to u_merge/fifo_mem[2][211]$_DFFE_PP_/SI
+   hold/func/FF pass 0.00228 ns (at least 0), u_col_asm/write_data[97]$_DFFE_PP_/QN to u_col_asm/u_tile1.u_ram/wd_in[97]
    fail slew/func/TT: 91.267 ps (at most 60), u_col_asm/queue_mem[0][50]$_DFFE_PP_/CLK; 66 of 9198 pins over
-   fail clock_tree: 3 changes ... frozen.except allows 2 changes
+   fail clock_tree: 3 changes: clk_trim_28614644 (was BUFx2_ASAP7_75t_L ..., is BUFx4_ASAP7_75t_L ...), clk_trim_49014848 (...), clk_trim_50714865 (...)
+   note: clock_tree: frozen.except allows 2 changes
    moved_cells_pct                               0.24      3.00 PASS
    clock_cells_added                                0         0 PASS
    clock_cells_moved                                0         0 PASS
