@@ -14,8 +14,8 @@ four ``rdx_group`` partitions and the two tile SRAMs. The chip places and
 connects ``agate_rdx`` alone. The partitions lie inside its layout and its
 netlist hierarchy, and none of their pins is seen by the chip. The outline,
 pins, power grid and macro places in this note are read from the final DEF
-of run t11, and they are final. The timing figures of that run are not,
-because they were taken before its ECO round.
+of run t11, and the ECO rounds of runs t12 and t13 kept them. The timing
+figures are those of run t13 after its seventh ECO round.
 
 1.1 Outline and layers
 ----------------------
@@ -87,8 +87,8 @@ obstructs every layer that the block occupies over the whole outline, so the
 chip cannot route over the block, and only the Pad layer is free above it.
 The threshold-voltage implant layers are obstructed in the same way, so the
 chip's cells keep off the outline. No cell of the block lies outside its
-core. The abstract last written for the top predates run t11 and has this
-form, and the views stage writes every abstract the same way.
+core. The abstract of the top written from run t13 has this form, and the
+views stage writes every abstract the same way.
 
 2. Pins by edge and layer
 =========================
@@ -252,21 +252,22 @@ registers, which share that path up to their leaves.
 
 The insertion delay and skew measured from the ``clk`` pin through both
 levels are given below. They were measured by ``make clock-report`` on the
-routed and extracted top of run t12 after its first ECO round, and will be
-replaced by the figures of the signed-off run. The limits are 600 ps of
-insertion for ``clk`` (700 ps for ``clk_reg``) and 100 ps of skew, at SS.
+routed and extracted top of run t13 after its seventh ECO round (stepping
+A). The limits are 600 ps of insertion for ``clk`` (700 ps for ``clk_reg``)
+and 100 ps of skew, at every corner.
 
 ======  ===================  ===============  ========================  =====================
 Corner  ``clk`` (ps)         ``clk`` skew     ``clk_reg`` (ps)          ``clk_reg`` skew
 ======  ===================  ===============  ========================  =====================
-SS      446.8 to 582.5       135.7            479.0 to 518.8            39.8
-TT      up to 457.1          117.2            up to 389.8               28.0
-FF      up to 385.9          105.6            up to 318.3               22.2
+SS      446.1 to 541.8       95.7             478.1 to 519.7            41.6
+TT      337.3 to 413.2       75.9             360.4 to 389.9            29.5
+FF      276.8 to 344.4       67.6             294.6 to 318.1            23.5
 ======  ===================  ===============  ========================  =====================
 
-Insertion met its limit at every corner and skew did not. In run t11,
-before the ECO round, the figures at SS were 536.1 ps of insertion and
-139.5 ps of skew.
+Insertion and skew meet their limits at every corner. Stepping B (run t13
+B) reads 558.6 ps of insertion and 95.4, 75.2 and 67.2 ps of skew at SS, TT
+and FF. In run t12, before the third to seventh ECO rounds, skew was 136.9
+ps at SS with 578.2 ps of insertion.
 
 3.4 The clock at the ``clk`` pin
 --------------------------------
@@ -399,7 +400,8 @@ The chip may join each engine chain to one of its own at either end. In
 shift every engine chain runs on ``clk`` alone, and no lockup latch stands at
 its ends, so a join to a chip chain on another clock or clock phase needs a
 lockup latch on the chip's side. ``make scan-shift-top`` flushed every
-chain through both levels' final netlists in run t09. It has not run on the layout of run t11.
+chain through both levels' final netlists of run t13 (20 chains, 27,534
+flops).
 
 6. Supplies
 ===========
@@ -451,16 +453,17 @@ below. They rest on the abstract SRAM power models and are estimates.
 Part                              Budget       ``VDD``         ``VSS``         Run
 ================================  ===========  ==============  ==============  =====
 inside a partition                1%           0.40%           0.36%           g21
-top, on the grid before t11       2%           1.75%           10.37%          t09
-sum of both levels                3%           2.15%           10.72%          t09
+top                               2%           1.75%           1.71%           t12
+sum of both levels                3%           2.15%           2.07%           t12
 ================================  ===========  ==============  ==============  =====
 
-The drop on the current grid is not measured. The ``ir`` check of run t11
-did not finish, because the sign-off command's gate-level activity run was
-still compiling when the session ended. The ``VSS`` miss of run t09 came
-from rails at the spine's edges that reached too few straps (317 of 3,666
-rails short). On the grid of run t11 every rail reaches its straps (0 of
-3,666, ``make pdn-vias``), but the drop this gives has not been computed.
+The top's figures come from the ``ir`` check of run t12 (``signoff run
+--only power,ir``) on the grid of run t11, which every later ECO round keeps,
+and the sum from ``make ir-sum`` on that run and the partition's g21. The
+worst points are the partitions' supply pins. The ``VSS`` drop of 10.37%
+in run t09 came from rails at the spine's edges that reached too few straps
+(317 of 3,666 rails short); on the current grid every rail reaches its
+straps (0 of 3,666, ``make pdn-vias``).
 
 7. Views and corners
 ====================
@@ -496,10 +499,10 @@ instantiate the kit's ``fakeram_256x64`` (partition) and
 platform and are not in the folders.
 
 For the partition, ``make handoff-group-a`` writes its folder from the
-layout of run g21 with every stage kept. The top's A folder waits for the
-ECO round of run t11 to finish, because ``make handoff-top-a`` builds
-``eco-top``, ``final-top`` and ``views-top`` first. The top's views written
-so far predate run t11.
+layout of run g21 with every stage kept, and ``make handoff-group-b`` from
+g24. ``make handoff-top-a`` wrote the top's A folder (12 files) from the
+layout of run t13 after its seventh ECO round; the top's B folder is written
+by ``make handoff-top-b`` from run t13 B.
 
 7.2 Corners
 -----------
@@ -576,8 +579,8 @@ Cell changes                                                      cells added or
 Hold buffers                     at most 10% of the cell area     at most 10% of the cell area
 Timing targets                   setup at SS, hold at SS, TT and  A's, met with the B SDCs
                                  FF
-State                            partition signed off (g21),      partition signed off (g24), top not run
-                                 top not signed off (t12)
+State                            partition signed off (g21),      partition signed off (g24), top not
+                                 top not signed off (t13)         signed off (t13 B)
 ===============================  ===============================  ================================================
 
 The B hand-off folders carry A's SDCs beside the B ones, because each B file
@@ -588,13 +591,16 @@ reads A's file of the same mode from its own folder.
 
 The following items of this note are open.
 
-- The top is not signed off. Its timing figures are those of run t12's
-  first ECO round, and the signed-off run's figures will replace them. That
-  round also found both tile SRAMs' clk behind a column-assembler clock
-  gate (sign-off's equivalence check), which the second round corrects.
+- The top is not signed off, in either stepping. In run t13 (A) it misses
+  setup by 0.06 ps on one scan input into ``u_group1`` (``scan_in[4]`` to
+  ``[7]`` enter on the south edge under ``u_group0``), slew on 147 pins of
+  long column-assembler nets across the south-east partition, clock-pin
+  slew at TT behind five leaf drivers and slew at the north tile SRAM's
+  clock buffer, and its hold buffers are 11.18% of the cell area. Stepping B
+  adds 110 ps slew misses (705 pins at SS) and setup misses of 14.4 and 19.7
+  ps on the scan pins of ``u_group1``. The scan pins of section 2 that lie away
+  from the partition whose chain they feed cause the setup misses; a layout
+  that moves them changes section 2.
 - The delay from ``clk`` to ``clk_reg_out`` has not been reported by any run.
-- The static drop on the grid of run t11 is not measured.
-- The top's hand-off folder has not been written; its views of run t12's
-  first round exist in the build folder only.
 - Capture mode has no SDC and has not been timed.
 - The B stepping of the top has not run.
