@@ -392,6 +392,8 @@ signoff: signoff-group signoff-top
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	echo "signoff: stepping B"; \
+	$(MAKE) --no-print-directory signoff-b || { echo "signoff: stepping B failed"; status=1; }; \
 	exit $$status
 
 # ================================================================ checks
