@@ -42,3 +42,11 @@ t12,agate_rdx,eco,-223.4,-231.2,-213.3,0,0,6685.7,42688,first ECO round on t11's
 t12,agate_rdx,final,-223.4,,-52.2,0,,6685.7,42688,partial sign-off (all but bench coverage mutants gatesim power ir drc): FAIL on equiv (tile SRAM clk behind a clock gate since t11) open slack clocks electrical; setup 2 endpoints hold 1625 at FF; 272 slew pins; clock-report skew 135.7 ps insertion 582.5 ps at SS; hold buffers 10.14% (7293); tree-pin slew 206.6 ps
 t12,agate_rdx,final,-57.5,,-24.5,0,,6954.8,46132,second ECO round at 4167280 (make eco2-top then final-top): tile SRAM clocks moved off a gated branch (equiv proved) 3337 hold cells 97 slew buffers 5136 nets rerouted route 22 min; partial sign-off FAIL on routing lvs parasitics (trunk tap net open) open slack clocks electrical; hold 40 endpoints at FF; 270 slew pins; clock-report skew 136.9 ps insertion 578.2 ps at SS; hold buffers 13.50% (10640); DRC pass (146 of 729 windows)
 t12,agate_rdx,ir,,,,,,,,signoff run --only power,ir on the second ECO round (build/signoff/ir_t12): power 192.6 mW at TT (estimate: SRAM power from Liberty); IR drop VDD 1.75% VSS 1.71% (limit 2%) static; make ir-sum with the partition of g21: VDD 2.15% VSS 2.07% (limit 3%); make ir-map wrote runs/agate_rdx_ir.png
+t13,agate_rdx,eco,0.0,0.0,,0,0,6816.4,44195,third ECO round on t12's second round at 8623c38: 268 slow signal drivers resized (68 nets stay over 150 ps as BUFx24) 5 repeaters to BUFx24 and 20 clock chains of 35 BUFx12f 90 leaf drivers resized one branch resized 3192 hold cells trimmed 1217 added; route 16 min 0 markers; session figures (hold mixes corners); on its extraction clk sinks 442.1 to 623.1 ps at SS
+t13,agate_rdx,eco,-16.4,-16.4,,0,0,6821.3,44167,fourth ECO round at e912729: 72 split buffers on 67 slow nets legalized at once 1 clock chain 14 leaf drivers resized 906 hold cells trimmed 804 added; route 11 min; sign-off run stopped after its first checks: 142 slew pins setup -24.8 ps hold -79.6 ps at FF on 32 (write_data behind the chain); clock-report skew 265.2 ps insertion 705.1 ps at SS (chain and split buffers legalized off their lines over the south-east partition)
+t13,agate_rdx,eco,-0.7,-0.7,,0,0,6832.3,44304,fifth ECO round (no steps): 129 hold cells 8 slew buffers; route 618 markers to 0
+t13,agate_rdx,eco,0.0,0.0,,0,0,6833.8,44330,sixth ECO round at cc544b9: the clock chain across the south-east partition taken out (5 buffers) and its leaves fed from the gated branch's first buffer through 2 BUFx12f along the spine and the channel; 10 hold cells; route 9 min
+t13,agate_rdx,eco,0.0,0.0,,0,0,6835.9,44362,seventh ECO round (no steps): 24 hold cells 8 slew buffers; route about 5 min 0 markers
+t13,agate_rdx,final,-0.06,,10.0,0,,6835.9,44362,make clock-report skew 95.7/75.9/67.6 ps at SS/TT/FF insertion 541.8 ps (clk_reg 519.7 ps); sign-off: equiv lvs parasitics routing clean; setup -0.06 ps on 1 (scan_in[5] to u_group1); hold +12.9 SS +12.7 TT +10.0 FF; 147 slew pins over 150 ps at SS; layout-metrics hold buffers 11.18% (8735) tree-pin slew 197.0 ps; flat setup -21.2 ps hold +3 ps FF; scan shift 20 chains 27534 flops; handoff-top-a 12 files
+t13b,agate_rdx_b,eco,-25.3,-34.1,,0,0,6951.1,46205,B ECO on t13's seventh round with the partition's B views at cc544b9: 5 clock buffers resized in place 1449 hold cells 394 slew buffers 231 resized 3730 nets rerouted 1843 cells added; route 13 min 0 markers; session figures
+t13b,agate_rdx_b,final,-19.7,,2.3,0,,6951.1,46205,partial sign-off (all but bench coverage mutants gatesim power ir drc): routing lvs equiv parasitics clean; setup -14.4 ps scan_in[4] to u_group1 and -19.7 ps output to scan_out[4]; hold +17.0 SS +12.7 TT +2.3 FF with 10 ps; 705 slew pins over 110 ps at SS; clock-pin slew 91.3 ps at TT on 66; frozen 11 of 11 once clk_trim_* named; check-top-b moved 0.24% clock cells added/moved/removed 0/0/0 hold buffers 12.20%; skew 95.4 ps insertion 558.6 ps; tree-pin slew 198.5 ps; flat setup -44 ps; handoff-top-b 14 files
