@@ -94,7 +94,7 @@ every net). Power and IR drop rest on the abstract SRAM models (5 mW per
 | Supply rails joined to their straps (own) | every rail | | | 0 of 3,666 short (t11 grid, kept since) | the A grid |
 | Static IR drop (est.) | 1% + 2% = 3% | 0.40% VDD, 0.36% VSS (g21) | within 1% (g24) | 1.75% VDD, 1.71% VSS; 2.15% and 2.07% with the partition (t12, on the grid that t13 keeps) | not run |
 | Power at TT on the workload (est.) | | 39.3 mW (g21) | 39.4 mW (g24) | 192.6 mW with the partitions (t12) | not run |
-| DRC, LVS, routing | clean | clean (g21) | clean (g24) | LVS clean (t13); routing and DRC clean on t12 (DRC on 146 of 729 windows); t13's routing and DRC checks had not finished when this was written | LVS and routing clean (t13 B); DRC not run |
+| DRC, LVS, routing | clean | clean (g21) | clean (g24) | LVS clean (t13); DRC clean on t12's second round (146 of 729 windows); t13's routing and DRC checks had not finished when this was written | LVS and routing clean (t13 B); DRC not run |
 | Equivalence of the final netlist to the RTL | proved | proved (g21) | proved (g24) | proved (t13) | proved (t13 B) |
 | Synthesized cells | 24,000 / 18,000 planned | 20,092 (g21) | 20,092 (g24) | 28,783 (t11) | 28,783 |
 | Records, listing beats and columns per 1,000 cycles | 1000 | 1000 (g21) | 1000 (g24) | 1000, 1000 (t09) | not run |
