@@ -706,7 +706,13 @@ buffers that served only it and those behind it that only passed the clock
 on, and feeds the load again from its gated branch's first buffer through
 BUFx12f along the spine and down the channel; a seventh repaired hold alone.
 After the seventh round, skew is 95.7, 75.9 and 67.6 ps at SS, TT and FF
-and insertion 541.8 ps at SS (run t13).
+and insertion 541.8 ps at SS (run t13). The third round's leaf sizing has a
+fault: where no buffer size met its 55 ps slew aim, it chose by the window
+alone, and it took five leaf drivers and the north tile SRAM's buffer down to
+BUFx2, which left 122.7 ps of clock-pin slew at TT on 76 pins (limit 60) and
+197.0 ps at that buffer's output (limit 85). The step should weigh the slew
+over its aim; a round that sizes those six cells up and balances their
+leaves again has not been run.
 
 The column assembler's logic lies both in the channel west of the
 south-east partition and in the east column (the layout picture of run
