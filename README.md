@@ -94,11 +94,11 @@ every net). Power and IR drop rest on the abstract SRAM models (5 mW per
 | Supply rails joined to their straps (own) | every rail | | | 0 of 3,666 short (t11 grid, kept since) | the A grid |
 | Static IR drop (est.) | 1% + 2% = 3% | 0.40% VDD, 0.36% VSS (g21) | within 1% (g24) | 1.75% VDD, 1.71% VSS; 2.15% and 2.07% with the partition (t12, on the grid that t13 keeps) | not run |
 | Power at TT on the workload (est.) | | 39.3 mW (g21) | 39.4 mW (g24) | 192.6 mW with the partitions (t12) | not run |
-| DRC, LVS, routing | clean | clean (g21) | clean (g24) | LVS clean (t13); DRC clean on t12's second round (146 of 729 windows); t13's routing and DRC checks had not finished when this was written | LVS and routing clean (t13 B); DRC not run |
+| DRC, LVS, routing | clean | clean (g21) | clean (g24) | routing and LVS clean (t13); DRC clean on t12's second round (146 of 729 windows); t13's DRC had not finished when this was written | LVS and routing clean (t13 B); DRC not run |
 | Equivalence of the final netlist to the RTL | proved | proved (g21) | proved (g24) | proved (t13) | proved (t13 B) |
 | Synthesized cells | 24,000 / 18,000 planned | 20,092 (g21) | 20,092 (g24) | 28,783 (t11) | 28,783 |
 | Records, listing beats and columns per 1,000 cycles | 1000 | 1000 (g21) | 1000 (g24) | 1000, 1000 (t09) | not run |
-| Bench runs passing (RTL) | all | 15 of 15 (g21 repeated) | 15 of 15 (g24) | 15 of 15 (through the command, faf62a6) | not run (A's RTL) |
+| Bench runs passing (RTL) | all | 15 of 15 (g21 repeated) | 15 of 15 (g24) | 15 of 15 (t13) | not run (A's RTL) |
 | Gate-level runs (synthesized and final netlist) | all | 24 of 24 (g21) | 24 of 24 (g24) | 24 of 24 (t10); t13's had not finished when this was written | not run |
 | Coverage, lines and branches | 90% | pass (g21) | pass (g24) | 99.8 / 99.2% (through the command, faf62a6) | not run |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | pass (g21) | pass (g24) | pass (CI of faf62a6) | not run |
