@@ -257,3 +257,87 @@ and g24), each in its own folder:
 
    SIGNOFF PASS rdx_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS rdx_group_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The top's sign-off run
+----------------------
+
+``make views-top`` and ``signoff run signoff/agate_rdx.toml -j 5 --record
+--out build/signoff/agate_rdx`` on the seventh round, started at 380bcdc
+with t12's pending rows, then ``make clock-report``, ``make
+layout-metrics``, ``make flat-timing`` and ``make scan-shift-top``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 162 s
+   FAIL  parasitics   3 of 4 items passed, 198 s
+         fail pending/*: nothing fails under the pending row agate_rdx:parasitics:*: remove the row
+   OPEN  electrical   7 of 13 items passed, 202 s
+         fail slew/func/SS: 147 pins over; worst u_col_asm/wire31448/A 0.512 ns (at most 0.15), u_col_asm/split_58_230465/A 0.4637 ns (at most 0.15)
+   FAIL  slack        35 of 37 items passed, 206 s
+         fail pending/hold/*: nothing fails under the pending row agate_rdx:slack:hold/*: remove the row
+         fail setup/func/SS: -6.3e-05 ns (at least 0), scan_in[5] to u_group1/scan_in[1]; 1 of 20844 endpoints miss, by 6.3e-05 ns in all
+   FAIL  lvs          7 of 8 items passed, 368 s
+         fail pending/opens: nothing fails under the pending row agate_rdx:lvs:opens: remove the row
+   OPEN  clocks       11 of 13 items passed, 5508 s
+         fail slew/func/TT: 122.67 ps (at most 60), u_col_asm/queue_mem[0][51]$_DFFE_PP_/CLK; 76 of 9198 pins over
+   FAIL  routing      6 of 8 items passed, 7255 s
+         fail pending/opens: nothing fails under the pending row agate_rdx:routing:opens: remove the row
+         fail pending/rules/*: nothing fails under the pending row agate_rdx:routing:rules/*: remove the row
+   PASS  bench        15 of 15 items passed, 7259 s
+   PASS  coverage     3 of 3 items passed, 7528 s
+   PASS  power        3 of 3 items passed, 7594 s
+   PASS  ir           2 of 2 items passed, 7720 s
+   PASS  gatesim      24 of 24 items passed, 7818 s
+   clock_insertion_clk_SS_ps              541.8     600.0 PASS
+   clock_skew_clk_SS_ps                    95.7     100.0 PASS
+   clock_skew_clk_TT_ps                    75.9     100.0 PASS
+   clock_skew_clk_FF_ps                    67.6     100.0 PASS
+   hold_buffer_area_pct                   11.18     10.00 FAIL
+   clock_slew_func_SS_ps                  197.0      85.0 FAIL
+   flat_setup_wns_func_SS_ns             -0.021     0.000 FAIL
+   flat_hold_wns_func_FF_ns               0.003     0.000 PASS
+   scan_flops_on_chains   27534  27534 PASS
+
+Every failure that is not an open item is a pending row of t12 that t13
+closed (parasitics, hold, LVS and routing: the trunk's tap net is routed and
+hold is met at every corner, +12.9, +12.7 and +10.0 ps at SS, TT and FF).
+The rows were brought to t13's figures while the run went on, and a run of
+the same groups with them (``--only slack,electrical,clocks,parasitics,lvs``,
+``--out build/signoff/t13_rows``) read them as intended:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL agate_rdx (not signed off): 2 passed; open: slack, clocks, electrical
+
+The clock meets skew and insertion at every corner. Clock-pin slew is worse
+than in t12 (122.7 against 93.5 ps at TT): the third round's leaf sizing,
+where no buffer size met its 55 ps aim at SS, chose by the window alone and
+took five leaf drivers and the north tile SRAM's buffer down to BUFx2
+(checked in the databases of rounds 2 to 7); that buffer's output is the
+worst tree pin, 197.0 ps at SS. Flat setup misses by 21.2 ps on the same
+scan input path into ``u_group1``.
+
+The rest of the run:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 8658 s
+   PASS  drc          3 of 3 items passed, 8792 s
+         note: the deck ran on 146 of the die's 729 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL agate_rdx (not signed off): 23 passed; failed: routing, lvs, parasitics, slack; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   drop/VDD 1.7487 % (at most 2), 12.2 mV at u_group1 (54.432, 211.863)
+   drop/VSS 1.71 % (at most 2), 12 mV at u_group0 (54.432, 57.753)
+   all 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   lines 99.819 % (at least 90), 1105 of 1107 covered
+   branches 99.185 % (at least 90), 487 of 491 covered
+   port_skew/func/SS/clk pass 0.035485 ns (at most 0.05), u_merge/m_valid$_SDFFE_PN0P_/CLK at 0.4242, mean 0.4597; 0 of 666 port registers over
+   figures: power_mw=192.79, cell_area_um2=6835.9, wire_length_um=516601.9
+
+The run took 2 hours 27 minutes at -j 5, most of it building the top bench.
+Its figures were recorded in ``runs/signoff.csv``. The failed checks
+(routing, LVS, parasitics and the hold part of slack) fail only on pending
+rows of t12 that t13 closed; the single setup miss of slack is open under
+the current rows.

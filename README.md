@@ -38,7 +38,7 @@ off as a whole: the partition is, in both steppings, and the top is not.
 |---|---|---|
 | `rdx_group`, A | **SIGNOFF PASS**, 28 checks | g21 at f5f5317 (layout of g16), repeated at a686fa4; `--release` at 380bcdc: SIGNOFF PASS, 29 checks |
 | `rdx_group`, B | **SIGNOFF PASS**, 29 checks | g24, rebuilt byte-identical at 59f50c0; `--release` at 380bcdc: SIGNOFF PASS, 30 checks |
-| `agate_rdx`, A | **not signed off** | t13 (ECO rounds 3 to 7 on t12's layout, at 8623c38 to cc544b9) |
+| `agate_rdx`, A | **not signed off**: the whole run read SIGNOFF FAIL on four pending rows of t12 that t13 closed, and open on clocks and electrical; with t13's rows, the timing groups read slack, clocks and electrical open | t13 (ECO rounds 3 to 7 on t12's layout, at 8623c38 to cc544b9) |
 | `agate_rdx`, B | **not signed off** (partial run) | t13 B, the B ECO on t13's A layout and the partition's B views, at cc544b9 |
 
 The partition is signed off in both steppings. The top is routed clean,
@@ -85,23 +85,23 @@ every net). Power and IR drop rest on the abstract SRAM models (5 mW per
 | Clock skew, SS (own) | 100 ps | 45.1 ps (g16) | 45.3 ps (g24) | 95.7 ps, TT 75.9, FF 67.6 (t13; 136.9 ps in t12) | 95.4 ps, TT 75.2, FF 67.2 (t13 B) |
 | Clock-pin slew at TT (registers) | 60 ps | 30.3 ps (g21) | met (g24) | 122.7 ps on 76 of 9,198 pins (t13; 93.5 ps on 56 in t12) | 91.3 ps on 66 of 9,198 pins (t13 B) |
 | Clock slew at every tree pin, SS (own) | 85 ps | 55.9 ps (g16) | 55.9 ps (g24) | 197.0 ps at the north tile SRAM's buffer (t13; 206.6 ps in t12) | 198.5 ps (t13 B) |
-| Port register skew | 50 ps | 19.5 ps (g21) | met (g24) | met (t13) | met (t13 B) |
+| Port register skew | 50 ps | 19.5 ps (g21) | met (g24) | 35.5 ps at SS (t13) | met (t13 B) |
 | Hold buffers, share of cell area (own) | <= 10% | 7.19% (g21) | 8.27% (g24) | 11.18%, 8,735 cells (t13; 13.50% in t12) | 12.20% (t13 B) |
 | Existing cells moved by B (own) | <= 3% | | 0.03% (g24) | | 0.24% (t13 B) |
 | Clock buffers added or moved by B (own) | none | | 0 and 0 (g24) | | 0 and 0, 5 resized (t13 B) |
 | Frozen logic, SRAMs, pins, grid, tree topology | unchanged | | 6 of 6 (g24) | | 11 of 11 (t13 B) |
 | SLVT share of cells (own) | <= 35% | 18.1% (g21) | | 8.03% (t13) | 8.04% (t13 B) |
 | Supply rails joined to their straps (own) | every rail | | | 0 of 3,666 short (t11 grid, kept since) | the A grid |
-| Static IR drop (est.) | 1% + 2% = 3% | 0.40% VDD, 0.36% VSS (g21) | within 1% (g24) | 1.75% VDD, 1.71% VSS; 2.15% and 2.07% with the partition (t12, on the grid that t13 keeps) | not run |
-| Power at TT on the workload (est.) | | 39.3 mW (g21) | 39.4 mW (g24) | 192.6 mW with the partitions (t12) | not run |
-| DRC, LVS, routing | clean | clean (g21) | clean (g24) | routing and LVS clean (t13); DRC clean on t12's second round (146 of 729 windows); t13's DRC had not finished when this was written | LVS and routing clean (t13 B); DRC not run |
+| Static IR drop (est.) | 1% + 2% = 3% | 0.40% VDD, 0.36% VSS (g21) | within 1% (g24) | 1.75% VDD, 1.71% VSS; 2.15% and 2.07% with the partition (t13; 10.4% VSS in t09) | not run |
+| Power at TT on the workload (est.) | | 39.3 mW (g21) | 39.4 mW (g24) | 192.8 mW with the partitions (t13) | not run |
+| DRC, LVS, routing | clean | clean (g21) | clean (g24) | clean (t13; DRC on 146 of 729 windows) | LVS and routing clean (t13 B); DRC not run |
 | Equivalence of the final netlist to the RTL | proved | proved (g21) | proved (g24) | proved (t13) | proved (t13 B) |
 | Synthesized cells | 24,000 / 18,000 planned | 20,092 (g21) | 20,092 (g24) | 28,783 (t11) | 28,783 |
-| Records, listing beats and columns per 1,000 cycles | 1000 | 1000 (g21) | 1000 (g24) | 1000, 1000 (t09) | not run |
+| Records, listing beats and columns per 1,000 cycles | 1000 | 1000 (g21) | 1000 (g24) | 1000, 1000 (t13) | not run |
 | Bench runs passing (RTL) | all | 15 of 15 (g21 repeated) | 15 of 15 (g24) | 15 of 15 (t13) | not run (A's RTL) |
-| Gate-level runs (synthesized and final netlist) | all | 24 of 24 (g21) | 24 of 24 (g24) | 24 of 24 (t10); t13's had not finished when this was written | not run |
-| Coverage, lines and branches | 90% | pass (g21) | pass (g24) | 99.8 / 99.2% (through the command, faf62a6) | not run |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | pass (g21) | pass (g24) | pass (CI of faf62a6) | not run |
+| Gate-level runs (synthesized and final netlist) | all | 24 of 24 (g21) | 24 of 24 (g24) | 24 of 24 (t13) | not run |
+| Coverage, lines and branches | 90% | pass (g21) | pass (g24) | 99.8 / 99.2% (t13) | not run |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | pass (g21) | pass (g24) | 28 of 30, 19 of 20 (t13) | not run |
 | Scan shift through every chain of the final netlist (own) | all | 4 chains (g21) | 4 chains, 4,585 flops (g24) | 20 chains, 27,534 flops (t13) | not run |
 
 The runs' commits are: g21 at f5f5317 from a clean checkout (the layout of
