@@ -28,9 +28,8 @@ and the review findings with the runs that cover them are in
 
 This is release 1.0 of the engine. Its layouts were built at commit cc544b9
 (runs t13 and t13 B for the top, g21 and g24 for the partition), and its
-figures come from the runs named below, judged with the sign-off
-configuration and pending rows of this release's commit. It is not signed
-off as a whole: the partition is, in both steppings, and the top is not.
+figures come from the runs named below. It is not signed off as a whole:
+the partition is, in both steppings, and the top is not.
 
 ## Status
 
