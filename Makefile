@@ -130,7 +130,7 @@ place-top: pdn-top
 BACK_LIB := flow/lib/corners.tcl
 
 .PHONY: cts-group route-group final-group views-group cts-tree-top cts-branch-top cts-top grt-top route-top final-top views-top
-.PHONY: eco-group eco-top eco2-top eco3-top eco4-top eco5-top eco6-top eco7-top eco8-top eco9-top eco10-top eco11-top eco12-top eco13-top
+.PHONY: eco-group eco-top eco2-top eco3-top eco4-top eco5-top eco6-top eco7-top eco8-top eco9-top eco10-top eco11-top eco12-top eco13-top eco14-top
 
 cts-group: place-group
 	@$(STAGE) --name $(GROUP)/cts --log $(GROUP)/logs/5_cts.log \
@@ -444,13 +444,29 @@ eco13-top: eco12-top
 	    --outputs $(TOP)/6_eco13.odb $(TOP_RUN) ECO_FROM=6_eco12 ECO_STAGE=6_eco13 ECO_STEPS=$(TOP_ECO13_STEPS) \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 
+# A fourteenth round cuts the thirteenth round's last slow net at its bend
+# with a buffer, on its extraction.
+TOP_ECO14_STEPS ?= flow/agate_rdx/eco14_steps.tcl
+TOP_ECO14_FILES := flow/agate_rdx/eco_split_nets.tcl
+eco14-top: eco13-top
+	@$(STAGE) --name $(TOP)/6_eco14_pre --log $(TOP)/logs/6_eco14_pre.log \
+	    --inputs $(TOP)/6_eco13.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
+	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
+	    --outputs $(TOP)/6_eco14_pre.spef $(TOP_RUN) ECO_FROM=6_eco13 ECO_STAGE=6_eco14 ECO_PHASE=parasitics \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	@$(STAGE) --name $(TOP)/6_eco14 --log $(TOP)/logs/6_eco14.log \
+	    --inputs $(TOP)/6_eco13.odb $(TOP)/6_eco14_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
+	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO14_STEPS) $(TOP_ECO14_FILES) \
+	    --outputs $(TOP)/6_eco14.odb $(TOP_RUN) ECO_FROM=6_eco13 ECO_STAGE=6_eco14 ECO_STEPS=$(TOP_ECO14_STEPS) \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+
 # The top finishes its last ECO database, the last repair on extracted
 # parasitics.
-final-top: eco13-top final-group
+final-top: eco14-top final-group
 	@$(STAGE) --name $(TOP)/final --log $(TOP)/logs/6_final.log \
-	    --inputs $(TOP)/6_eco13.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
+	    --inputs $(TOP)/6_eco14.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
 	             flow/lib/stage_finish.tcl \
-	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_eco13 \
+	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_eco14 \
 	    -- $(OPENROAD) flow/lib/stage_finish.tcl
 
 views-top: final-top

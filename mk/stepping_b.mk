@@ -7,6 +7,10 @@ TOP_B     := build/agate_rdx_b
 B_SOURCES := build/stepping_b/sources
 B_ROOT    := build/stepping_b/root
 B_STEPS   ?= flow/lib/eco_clock_resize.tcl
+# The top's B step resizes clock buffers too, and runs the thirteenth A
+# round's slow-net rule with B's limit (the file gives the counts behind it).
+TOP_B_STEPS ?= flow/agate_rdx/eco_b_steps.tcl
+TOP_B_FILES := flow/lib/eco_clock_resize.tcl flow/agate_rdx/eco_slow_nets.tcl
 # The slew repair after the hold cells splits register outputs and speeds up
 # their scan legs, and the ECO session reads a split net with its old wire:
 # such legs ended 5 to 10 ps under the session's figure in run g24, the other
@@ -92,9 +96,9 @@ $(B_ROOT)/build:
 	@ln -sfn $(CURDIR)/$(GROUP_B) $(B_ROOT)/build/rdx_group
 	@ln -sfn $(CURDIR)/$(TOP_B) $(B_ROOT)/build/agate_rdx
 
-eco-top-b: eco13-top final-top views-group-b b-sources | $(B_ROOT)/build
+eco-top-b: eco14-top final-top views-group-b b-sources | $(B_ROOT)/build
 	@mkdir -p $(TOP_B)/from_a
-	@cmp -s $(TOP)/6_eco13.odb $(TOP_B)/6_route.odb || cp $(TOP)/6_eco13.odb $(TOP_B)/6_route.odb
+	@cmp -s $(TOP)/6_eco14.odb $(TOP_B)/6_route.odb || cp $(TOP)/6_eco14.odb $(TOP_B)/6_route.odb
 	@cmp -s $(TOP)/1_synth.v $(TOP_B)/1_synth.v || cp $(TOP)/1_synth.v $(TOP_B)/1_synth.v
 	@cmp -s $(TOP)/6_final.odb $(TOP_B)/from_a/6_final.odb || cp $(TOP)/6_final.odb $(TOP_B)/from_a/6_final.odb
 	@$(STAGE) --name $(TOP_B)/eco_pre --log $(TOP_B)/logs/6_eco_pre.log \
@@ -106,9 +110,9 @@ eco-top-b: eco13-top final-top views-group-b b-sources | $(B_ROOT)/build
 	@$(STAGE) --name $(TOP_B)/eco --log $(TOP_B)/logs/6_eco.log \
 	    --inputs $(TOP_B)/6_route.odb $(TOP_B)/6_eco_pre.spef $(GROUP_B_VIEWS) $(TOP_B_LIB) $(BACK_LIB) \
 	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func_b.sdc \
-	             flow/agate_rdx/shift_b.sdc $(B_STEPS) $(B_SOURCES)/copy.hash \
+	             flow/agate_rdx/shift_b.sdc $(TOP_B_STEPS) $(TOP_B_FILES) $(B_SOURCES)/copy.hash \
 	    --outputs $(TOP_B)/6_eco.odb $(TOP_B_RUN) \
-	    ECO_VARIANT=b ECO_STEPS=$(B_STEPS) ECO_FROM=6_route ECO_STAGE=6_eco ECO_HOLD_MARGIN=$(B_HOLD_MARGIN) \
+	    ECO_VARIANT=b ECO_STEPS=$(TOP_B_STEPS) ECO_FROM=6_route ECO_STAGE=6_eco ECO_HOLD_MARGIN=$(B_HOLD_MARGIN) \
 	    -- env -C $(B_ROOT) $(OPENROAD) flow/lib/stage_eco.tcl
 
 final-top-b: eco-top-b

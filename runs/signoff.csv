@@ -4,19 +4,19 @@ agate_rdx,bench_cycles,10730
 agate_rdx,bench_interleaved_latency_mean,1
 agate_rdx,bench_listing_records_per_kcycle,1000
 agate_rdx,bench_unheld_latency_max,9
-agate_rdx,cell_area_um2,6704.7
+agate_rdx,cell_area_um2,6714.4
 agate_rdx,core_area_um2,70241.5
 agate_rdx,die_area_um2,72550.1
 agate_rdx,excepted_endpoints,8
 agate_rdx,exceptions,8
-agate_rdx,hold_slack_ns,0.00408
+agate_rdx,hold_slack_ns,0.008608
 agate_rdx,max_delays_ns,1
 agate_rdx,period_ns,1
 agate_rdx,power_mw,192.794
-agate_rdx,setup_slack_ns,0.006525
+agate_rdx,setup_slack_ns,0.006698
 agate_rdx,synth_cells,28783
 agate_rdx,timed_endpoints,42480
-agate_rdx,wire_length_um,520000
+agate_rdx,wire_length_um,520097
 rdx_group,bench_cycles,8368
 rdx_group,bench_first_record_latency,8
 rdx_group,bench_group_records_per_kcycle,1000
