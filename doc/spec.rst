@@ -775,11 +775,18 @@ buffers along the long scan wires (run t15a) made flat timing worse (the
 buffers cost more than the partition's slew-sensitive hold cell gained),
 and that rule was dropped. The thirteenth round (``make eco13-top``) sizes
 the drivers of the last nets over 130 ps at SS on the extraction, or puts a
-BUFx12f beside a driver that has no larger size (``eco_slow_nets.tcl``),
-and puts one BUFx12f in the spine row in front of each partition scan
-input fed from more than 90 um away (``eco_scan_pins.tcl``), so that the
+BUFx12f beside a driver that has no larger size (``eco_slow_nets.tcl``). A
+trial of it that also put one BUFx12f in the spine row in front of each
+partition scan input fed from more than 90 um away (run t15b), so that the
 partition's first cell, an HB4xp67 hold cell whose delay grows with its
-input slew, sees the edge that the partition's views assume. The
+input slew, would see the edge that the partition's views assume, read
+setup -49.2 ps at SS through the views, and that step was dropped. The
+fourteenth round (``make eco14-top``, ``eco_split_nets.tcl``) cuts each net
+still over 140 ps at SS at the bend of the L from its driver to its slowest
+load with a BUFx6f, where that bend lies outside the partitions and SRAMs:
+a resized driver's net is routed again and can come out longer, and a
+larger driver does not help a long M2 wire (run t16: 2 nets; slew within
+150 ps at every corner after it, worst 148.5 ps at SS). The
 placement region for the column assembler remains the better floorplan
 for a later revision; the rounds above mend the routed database without it.
 A ``repair_timing -setup`` in the third round's steps made the
