@@ -7,10 +7,10 @@ TOP_B     := build/agate_rdx_b
 B_SOURCES := build/stepping_b/sources
 B_ROOT    := build/stepping_b/root
 B_STEPS   ?= flow/lib/eco_clock_resize.tcl
-# The top's B step resizes clock buffers too, and runs the thirteenth A
-# round's slow-net rule with B's limit (the file gives the counts behind it).
-TOP_B_STEPS ?= flow/agate_rdx/eco_b_steps.tcl
-TOP_B_FILES := flow/lib/eco_clock_resize.tcl flow/agate_rdx/eco_slow_nets.tcl
+# The top's B ECO has the partition's step. A step that also ran the
+# thirteenth A round's slow-net rule at B's limit (run t16's trial B) moved
+# 20 clock buffers and 3.02% of the cells, which the freeze forbids; it was
+# not kept (runs/t16.rst).
 # The slew repair after the hold cells splits register outputs and speeds up
 # their scan legs, and the ECO session reads a split net with its old wire:
 # such legs ended 5 to 10 ps under the session's figure in run g24, the other
@@ -110,9 +110,9 @@ eco-top-b: eco14-top final-top views-group-b b-sources | $(B_ROOT)/build
 	@$(STAGE) --name $(TOP_B)/eco --log $(TOP_B)/logs/6_eco.log \
 	    --inputs $(TOP_B)/6_route.odb $(TOP_B)/6_eco_pre.spef $(GROUP_B_VIEWS) $(TOP_B_LIB) $(BACK_LIB) \
 	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func_b.sdc \
-	             flow/agate_rdx/shift_b.sdc $(TOP_B_STEPS) $(TOP_B_FILES) $(B_SOURCES)/copy.hash \
+	             flow/agate_rdx/shift_b.sdc $(B_STEPS) $(B_SOURCES)/copy.hash \
 	    --outputs $(TOP_B)/6_eco.odb $(TOP_B_RUN) \
-	    ECO_VARIANT=b ECO_STEPS=$(TOP_B_STEPS) ECO_FROM=6_route ECO_STAGE=6_eco ECO_HOLD_MARGIN=$(B_HOLD_MARGIN) \
+	    ECO_VARIANT=b ECO_STEPS=$(B_STEPS) ECO_FROM=6_route ECO_STAGE=6_eco ECO_HOLD_MARGIN=$(B_HOLD_MARGIN) \
 	    -- env -C $(B_ROOT) $(OPENROAD) flow/lib/stage_eco.tcl
 
 final-top-b: eco-top-b
