@@ -72,3 +72,63 @@ and ``parasitics/SS.spef``, through ``FLAT_TOP_NETLIST`` and
 ``FLAT_TOP_SPEF``): setup -23 ps at SS in func (TNS -39 ps), hold +16 ps at
 SS. The path is t15's (``scan_in[7]`` into ``u_group1``), which round 14
 did not touch; the pending row stands.
+
+Trial B: the slow-net rule in the B top's ECO (not kept)
+--------------------------------------------------------
+
+A session of the B ECO's input (round 13's database with its extraction,
+``func_b.sdc`` at SS) read 1,074 pins over B's 110 ps limit: 706 between 110
+and 120 ps, 347 between 120 and 130 ps, 21 above; 230 on cell outputs, 189
+of those on hold delay cells. The B ECO of t14 B, which has only
+``repair_design`` for them, had left 767 pins. A trial step for the B top
+(``flow/agate_rdx/eco_b_steps.tcl`` at d6c453c) ran the partition's clock
+resize and then the thirteenth round's rule (``eco_slow_nets.tcl``) with
+its thresholds replaced by 105 and 100 ps. A scratch session of the rule on
+that input took 547 nets (377 drivers resized, 168 buffered, 2 left); the
+fourteenth round's bend rule after it put its buffers beside the drivers of
+the nets that the first rule had changed, which the session times from the
+wire load, and was left out of the step. The step file's text substitution
+was seen to fail on a line that it does not hold ("eco_b: 'set
+split_select 999.0' found 0 times").
+
+The B ECO with that step (``make views-top-b`` at d6c453c, built beside
+the A release run):
+
+.. code-block:: text
+
+   eco_clock_resize: 0 clock buffers resized, 0 clock nets left over 100.0 ps
+   slow: 547 signal nets with a load over 105.0 ps at SS
+   slow: 375 drivers resized, 169 nets buffered at the driver, 3 left
+   eco: 1898 hold delay cells inserted, 4 endpoints below the margin without setup room
+   eco: 7426 nets rerouted, 2175 cells added
+   eco: routed after 1 retries, 4 nets ripped up for DRT-1231
+   eco: 0 DRC markers after the detailed route, on 0 nets
+
+The detailed route sat at one short (``cfg_inj_mask[24]`` against
+``net11880`` on M4 at the south-east corner of ``u_group1``) from its 30th
+to about its 60th iteration before it cleared. ``make check-top-b`` and a
+run of the B sign-off groups (``signoff run signoff/agate_rdx_b.toml --only
+slack,electrical,clocks,routing,placement,frozen,parasitics --out
+build/signoff/t16b_groups``):
+
+.. code-block:: text
+
+   moved_cells_pct                               3.02      3.00 FAIL
+   clock_cells_moved                               20         0 FAIL
+   hold_buffer_area_pct                         10.68     10.00 FAIL
+   FAIL  frozen       9 of 10 items passed
+         fail clock_tree: 20 changes: clk_balance_4623085 (was ... at 188.298 117.18 R0, is ... at 188.514 117.18 R0), ...
+         fail slew/func/SS: 318 pins over; worst place12448/A 0.2186 ns (at most 0.11)
+   FAIL  slack        34 of 36 items passed
+         fail setup/func/SS: -0.049578 ns (at least 0), scan_in[14] to u_group3/scan_in[2]
+         fail output_setup/func/SS: -0.016209 ns (at least 0), u_group1/scan_out[0] to scan_out[4]
+
+Slew fell from t14 B's 767 pins to 318 at SS, but the ECO moved 20 clock
+buffers by 0.2 to 1.6 um without resizing them and 1,117 other cells that it
+had not resized (an ``odb`` comparison of the two databases: 3,904 cells
+resized in place, 227 resized and moved, 1,117 moved at their own size,
+mostly earlier hold cells), which the freeze forbids. ``replace_cell`` was
+seen to keep a cell's origin (a scratch session that sized four of those
+cells up and back), so the moves come from the stage's legalization after
+the step's changes; the cause was not found. The step was dropped (at
+f1474ef) and the B top built again with the partition's step alone.
