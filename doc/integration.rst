@@ -14,13 +14,13 @@ four ``rdx_group`` partitions and the two tile SRAMs. The chip places and
 connects ``agate_rdx`` alone. The partitions lie inside its layout and its
 netlist hierarchy, and none of their pins is seen by the chip. The outline,
 pins, power grid and macro places in this note are read from the final DEF
-of run t11, and the ECO rounds of runs t12 to t15 kept them. The timing
-figures are those of run t14 after its eleventh ECO round (release 1.0,
-commit 675876c), except where run t15 is named: its twelfth and thirteenth
-rounds (after the release) added buffers in the spine, the channel and the
-east column and changed no pin, outline, grid, macro or clock buffer. The
-hand-off views of ``make handoff`` follow the checkout: from 9787e65 on they
-are built from run t15's layout.
+of run t11, and the ECO rounds of runs t12 to t16 kept them. The timing
+figures are those of run t16 after its fourteenth ECO round (release 1.1,
+commit b16ecb7; stepping B: run t16 B), except where another run is named:
+rounds 12 to 14 added buffers in the spine, the channel and the east column
+and changed no pin, outline, grid, macro or clock buffer. The hand-off views
+of ``make handoff`` follow the checkout: at release 1.1 they are built from
+run t16's layouts.
 
 1.1 Outline and layers
 ----------------------
@@ -92,7 +92,7 @@ obstructs every layer that the block occupies over the whole outline, so the
 chip cannot route over the block, and only the Pad layer is free above it.
 The threshold-voltage implant layers are obstructed in the same way, so the
 chip's cells keep off the outline. No cell of the block lies outside its
-core. The abstract of the top written from run t14 has this form, and the
+core. The abstract of the top written from run t16 has this form, and the
 views stage writes every abstract the same way.
 
 2. Pins by edge and layer
@@ -257,21 +257,21 @@ registers, which share that path up to their leaves.
 
 The insertion delay and skew measured from the ``clk`` pin through both
 levels are given below. They were measured by ``make clock-report`` on the
-routed and extracted top of run t14 after its eleventh ECO round (stepping
-A). The limits are 600 ps of insertion for ``clk`` (700 ps for ``clk_reg``)
+routed and extracted top of run t16 after its fourteenth ECO round (stepping
+A, release 1.1). The limits are 600 ps of insertion for ``clk`` (700 ps for ``clk_reg``)
 and 100 ps of skew, at every corner.
 
 ======  ===================  ===============  ========================  =====================
 Corner  ``clk`` (ps)         ``clk`` skew     ``clk_reg`` (ps)          ``clk_reg`` skew
 ======  ===================  ===============  ========================  =====================
-SS      454.0 to 547.6       93.6             486.0 to 527.7            41.7
-TT      343.4 to 419.9       76.5             366.5 to 396.1            29.6
-FF      282.2 to 350.3       68.1             300.0 to 323.5            23.5
+SS      458.0 to 551.2       93.2             494.2 to 543.0            48.8
+TT      347.2 to 423.1       75.9             372.4 to 408.7            36.3
+FF      285.3 to 352.5       67.2             304.5 to 334.5            30.0
 ======  ===================  ===============  ========================  =====================
 
-Insertion and skew meet their limits at every corner. Stepping B on run
-t13's A layout (run t13 B) read 558.6 ps of insertion and 95.4, 75.2 and
-67.2 ps of skew at SS, TT and FF. In run t12, before the third to eleventh
+Insertion and skew meet their limits at every corner. Stepping B (run t16
+B) reads 554.4 ps of insertion and 95.0, 76.4 and 67.7 ps of skew at SS, TT
+and FF. In run t12, before the third to eleventh
 ECO rounds, skew was 136.9 ps at SS with 578.2 ps of insertion.
 
 3.4 The clock at the ``clk`` pin
@@ -405,8 +405,8 @@ The chip may join each engine chain to one of its own at either end. In
 shift every engine chain runs on ``clk`` alone, and no lockup latch stands at
 its ends, so a join to a chip chain on another clock or clock phase needs a
 lockup latch on the chip's side. ``make scan-shift-top`` flushed every
-chain through both levels' final netlists of run t14 (20 chains, 27,534
-flops).
+chain through both levels' final netlists of run t16 and of run t16 B (20
+chains, 27,534 flops).
 
 6. Supplies
 ===========
@@ -458,14 +458,14 @@ below. They rest on the abstract SRAM power models and are estimates.
 Part                              Budget       ``VDD``         ``VSS``         Run
 ================================  ===========  ==============  ==============  =====
 inside a partition                1%           0.40%           0.36%           g21
-top                               2%           1.75%           1.71%           t14
-sum of both levels                3%           2.15%           2.07%           t14
+top                               2%           1.75%           1.71%           t16
+sum of both levels                3%           2.15%           2.07%           t16
 ================================  ===========  ==============  ==============  =====
 
-The top's figures come from the ``ir`` check of run t14's release run
-(1.75% and 1.71%, the same as run t12's ``signoff run --only power,ir``) on
-the grid of run t11, which every later ECO round keeps, and the sum from
-``make ir-sum`` on that run and the partition's g21. The
+The top's figures come from the ``ir`` check of the A top's release run of
+release 1.1 (run t16; 1.75% and 1.71%, the same as runs t12 to t15) on the
+grid of run t11, which every later ECO round keeps, and the sum from ``make
+ir-sum`` on that run and the partition's release run. The
 worst points are the partitions' supply pins. The ``VSS`` drop of 10.37%
 in run t09 came from rails at the spine's edges that reached too few straps
 (317 of 3,666 rails short); on the current grid every rail reaches its
@@ -507,8 +507,8 @@ platform and are not in the folders.
 For the partition, ``make handoff-group-a`` writes its folder from the
 layout of run g21 with every stage kept, and ``make handoff-group-b`` from
 g24. ``make handoff-top-a`` writes the top's A folder from the layout of
-run t14 after its eleventh ECO round, and ``make handoff-top-b`` the B
-folder from the B ECO on that layout.
+run t16 after its fourteenth ECO round, and ``make handoff-top-b`` the B
+folder from the B ECO on that layout (run t16 B).
 
 7.2 Corners
 -----------
@@ -551,9 +551,10 @@ The following points matter when the chip reads the views.
 - Power and static drop rest on the abstract SRAM power of 5 mW for each
   ``fakeram_256x64`` and 12 mW for each ``fakeram7_256x256``, and are
   estimates: 39.3 mW for a partition at TT on the workload, 31.3 mW of it
-  SRAM (run g21), and 192.5 mW for the engine (run t09).
+  SRAM (run g21), and 192.8 mW for the engine (run t16).
 - The top is timed on the partitions' abstract Liberty views. Timing through
-  both levels' netlists (``make flat-timing``) last ran on the t09 layout.
+  both levels' netlists (``make flat-timing``) ran on run t16's layout and
+  reads one scan input path 23 ps short (section 9).
 
 8. Steppings A and B
 ====================
@@ -586,7 +587,7 @@ Hold buffers                     at most 10% of the cell area     at most 10% of
 Timing targets                   setup at SS, hold at SS, TT and  A's, met with the B SDCs
                                  FF
 State                            partition signed off (g21),      partition signed off (g24), top not
-                                 top not signed off (t14)         signed off (t14 B)
+                                 top signed off (t16)             signed off (t16 B)
 ===============================  ===============================  ================================================
 
 The B hand-off folders carry A's SDCs beside the B ones, because each B file
@@ -597,25 +598,18 @@ reads A's file of the same mode from its own folder.
 
 The following items of this note are open.
 
-- After release 1.0, run t15 (A) reads slew over 150 ps on one pin
-  (180.8 ps at SS), setup +6.5 ps and hold +4.1 ps through the partition's
-  views, and flat timing -24.4 ps at SS on the path from ``scan_in[7]``
-  into ``u_group1``; its full sign-off run is recorded in ``runs/t15.rst``.
-  The B top has not been built on it.
-- The top is not signed off, in either stepping. In run t14 (A) it misses
-  slew on 61 pins of long column-assembler nets across the south-east and
-  north-east partitions, and flat timing reads the path from
-  ``scan_in[15]`` into ``u_group3`` 2.3 ps short at SS (+34 ps through the
-  partition's views); it meets setup, hold, its clock targets and the
-  hold-buffer share. Stepping B on run t13's A layout added 110 ps slew
-  misses (705 pins at SS) and setup misses of 14.4 and 19.7 ps on the scan
-  pins of ``u_group1``. The scan pins of section 2 lie on the south edge,
-  away from the spine-edge scan pins of the partitions whose chains they
-  feed, and reach them over a partition; a layout that moves them changes
-  section 2.
+- The A top is signed off at release 1.1 (run t16). Flat timing through
+  both levels' netlists reads the path from ``scan_in[7]`` into ``u_group1``
+  23 ps short at SS, which timing through the partition's views meets;
+  inside the partition the chain's first scan input sits behind a hold
+  cell whose delay grows with the slew of the top's long scan wire. The
+  scan pins of section 2 lie on the south edge, away from the spine-edge
+  scan pins of the partitions whose chains they feed; a layout that moves
+  them changes section 2.
+- The B top (run t16 B) is not signed off: slew over 110 ps on 498 pins at
+  SS, setup -37.3 ps at SS on ``scan_in[14]`` into ``u_group3``, hold
+  buffers 10.74% of its cell area, and flat timing -64 ps (setup) and
+  -3 ps (hold at FF). Its release run had not ended when this note was
+  last written (``runs/t16.rst``).
 - The delay from ``clk`` to ``clk_reg_out`` has not been reported by any run.
 - Capture mode has no SDC and has not been timed.
-- The B stepping of the top on run t14's A layout was built by the release
-  run (``make signoff`` from a clean checkout of 675876c); its sign-off run
-  had not ended when the session closed. Its figures in this note are those
-  of run t13 B except where t14 B is named.

@@ -132,3 +132,122 @@ seen to keep a cell's origin (a scratch session that sized four of those
 cells up and back), so the moves come from the stage's legalization after
 the step's changes; the cause was not found. The step was dropped (at
 f1474ef) and the B top built again with the partition's step alone.
+
+The B top built again
+---------------------
+
+With the partition's step alone (``make views-top-b`` at f1474ef, started
+once the A release run's coverage compile had ended; a first start at
+f1474ef was killed by the kernel for memory at the start of its detailed
+route, beside that compile, and its stage left no output):
+
+.. code-block:: text
+
+   eco_clock_resize: 0 clock buffers resized, 0 clock nets left over 100.0 ps
+   eco: 1902 hold delay cells inserted, 4 endpoints below the margin without setup room
+   eco: 4874 nets rerouted, 2347 cells added
+   eco: routed after 1 retries, 4 nets ripped up for DRT-1231
+   eco: 0 DRC markers after the detailed route, on 0 nets
+
+Release 1.1: the sign-off runs
+------------------------------
+
+A ``git clone`` of the project into a new folder, ``build/`` linked to the
+project's cache folder. At d4f052e, while the B top's trial ECO ran in the
+main checkout:
+
+.. code-block:: text
+
+   make -j2 signoff-group signoff-top THREADS=8 THREADS_TOP=10 SIGNOFF_JOBS=4 SIGNOFF_JOBS_TOP=7 SIGNOFF_FLAGS=--release
+
+   SIGNOFF PASS rdx_group: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS agate_rdx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every stage of both levels was kept by content hash. The top's run took
+2 h 39 min (14:21 to 17:00). Its coverage compile was held with SIGSTOP
+from 14:56 to 15:36 and from 15:47 to 16:01, and a second compile of the
+run from 16:36 to 16:46, while the B ECO's detailed routes ran beside
+them, so that the kernel would not kill one of them for memory (a stopped
+process keeps its memory, so the first B ECO was still killed).
+The top's items: setup +6.7 ps at SS, hold +16.1 / +12.0 / +8.6 ps at SS /
+TT / FF, slew worst 148.5 ps at SS (none over 150), clock-pin slew 46.3 ps
+at TT, port skew 38.1 ps, DRC (258 rules on the whole GDS, none violated),
+LVS, routing, equivalence, bench 15 of 15, coverage 99.8% of lines and
+99.2% of branches, gate-level 24 of 24, mutants 28 of 30 and 19 of 20, IR
+1.75% VDD and 1.71% VSS, power 192.8 mW at TT (estimate), record 20 of 20.
+
+In the clone the lock check had nothing to compare. ``signoff run
+signoff/<config>.toml --only lock`` on each of the four configurations in
+the project's checkout at d4f052e passed (2, 2, 1 and 1 items).
+
+The project checks of ``make signoff`` on those runs, in the clone
+(``scan-shift-group scan-shift-top flat-timing clock-report layout-metrics
+ir-sum pdn-vias ir-map xcheck``):
+
+.. code-block:: text
+
+   scan_flops_on_chains    4585   4585 PASS        (4 chains)
+   scan_flops_on_chains   27534  27534 PASS        (20 chains)
+   flat_setup_wns_func_SS_ns             -0.023     0.000 FAIL
+   flat_hold_wns_func_FF_ns               0.003     0.000 PASS
+   clock_insertion_clk_SS_ps              551.2     600.0 PASS
+   clock_skew_clk_SS_ps                    93.2     100.0 PASS   (TT 75.9, FF 67.2)
+   clock_insertion_clk_reg_SS_ps          543.0     700.0 PASS
+   hold_buffer_area_pct                    9.20     10.00 PASS
+   clock_slew_func_SS_ps                   80.0      85.0 PASS
+   ir_drop_VDD_pct    2.147   3.000 PASS
+   ir_drop_VSS_pct    2.068   3.000 PASS
+   pdn_vias: 0 of 3666 M1 and M2 rails fail (share 0.5 of the class median) PASS
+   ir_map: wrote runs/agate_rdx_ir.png (1132 x 658)
+   xcheck_unknown_after_reset        0      0 PASS
+
+Flat timing is the one that fails (the pending row).
+
+Then, at b16ecb7 (pulled into the clone; the commits after d4f052e change
+only the B top's step and this record), once the B top had been built:
+
+.. code-block:: text
+
+   make -j2 signoff-group-b signoff-top-b THREADS=8 THREADS_TOP=10 SIGNOFF_JOBS=4 SIGNOFF_JOBS_TOP=7 SIGNOFF_FLAGS=--release
+
+   SIGNOFF PASS rdx_group_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The B top's run started at about 17:02. Of its checks that had reported
+when this was written: frozen 10 of 10, equivalence, LVS, placement, grid,
+crossings, parasitics, corners, clocks, SDC, constrained and exceptions
+passed;
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 498 pins over; worst place8930/A 0.2232 ns (at most 0.11)
+         fail slew/func/TT: 106 pins over
+         fail slew/func/FF: 67 pins over
+   FAIL  slack        35 of 37 items passed
+         fail setup/func/SS: -0.037264 ns (at least 0), scan_in[14] to u_group3/scan_in[2]; 3 of 20844 endpoints miss
+         fail pending/output_setup/*: nothing fails under the pending row agate_rdx_b:slack:output_setup/*: remove the row
+
+Hold reads +1.7 / +9.5 / +13.7 ps at FF / TT / SS (its ``hold.rpt``). The
+pending rows were brought to these figures after the run had started (the
+output-setup row removed, a setup row added); the release run reads the
+rows as they were at its start.
+
+The B checks on its layout and extraction (``check-group-b check-top-b
+scan-shift-group-b scan-shift-top-b flat-timing-b clock-report-b
+layout-metrics-b``, in the clone at b16ecb7):
+
+.. code-block:: text
+
+   moved_cells_pct                               0.20      3.00 PASS
+   clock_cells_added / moved / removed           0 / 0 / 0      PASS
+   hold_buffer_area_pct                         10.74     10.00 FAIL
+   scan_flops_on_chains   27534  27534 PASS
+   flat_setup_wns_func_SS_ns             -0.064     0.000 FAIL   (scan_in[7] to u_group1)
+   flat_hold_wns_func_FF_ns              -0.003     0.000 FAIL   (u_group3/u_port/rec_state[18] to u_merge/fifo_mem[3][583])
+   clock_insertion_clk_SS_ps              554.4     600.0 PASS
+   clock_skew_clk_SS_ps                    95.0     100.0 PASS   (TT 76.4, FF 67.7)
+   clock_slew_func_SS_ps                   80.0      85.0 PASS
+   partition B: moved 0.03%, hold buffers 8.27%, 4 chains, tree slew 55.9 ps PASS
+
+``make ir-sum-b`` reads the B top's IR report, which its run had not
+written yet, and was not run.

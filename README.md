@@ -8,17 +8,17 @@ one column per cycle at 1.0 GHz. It is built in ASAP7 as four hardened
 `rdx_group` partitions (four 256x64 SRAMs each) and the `agate_rdx` top (two
 256x256 tile SRAMs), about 109,000 synthesized cells in all.
 
-<img src="runs/agate_rdx_final.png" alt="agate_rdx routed, run t15" width="360">
+<img src="runs/agate_rdx_final.png" alt="agate_rdx routed, run t16" width="360">
 
-The routed top of run t15 after its thirteenth ECO round: the four partitions
+The routed top of run t16 after its fourteenth ECO round: the four partitions
 in grey, the tile SRAMs in blue in the east column, the top's units by
 colour in the spine and the channels (router orange, merge green, column
 assembler red, registers purple) and the clock tree's buffers in black
 (`scripts/layout_picture.py`, as `make picture-top-final` runs it).
 `runs/agate_rdx_clock.png` draws the clock nets of run t14 by part (`make
-clock-picture`), `runs/agate_rdx_ir.png` the top's static IR drop (run t12,
-on the grid that t14 keeps) and `runs/rdx_group_final.png` the routed
-partition.
+clock-picture`; the tree is the same in t16), `runs/agate_rdx_ir.png` the
+top's static IR drop (`make ir-map`) and `runs/rdx_group_final.png` the
+routed partition.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the chip's integration note is `doc/integration.rst`,
@@ -26,198 +26,145 @@ and the review findings with the runs that cover them are in
 `doc/design_review.rst`. Run records are in `runs/`, with the table in
 `runs/runs.csv`.
 
-Release 1.0 of the engine is commit 675876c: the top's layout of
-run t14 (ECO rounds 8 to 11 on run t13's layout) and the partition's of
-runs g21 (A) and g24 (B). `make signoff` was started from a clean checkout
-of that commit with `SIGNOFF_FLAGS=--release`, so that each of its four
-sign-off runs is the configuration's release run (`runs/t14.rst`). It is
-not signed off as a whole: the partition is, in both steppings, and the
-top is not. The commits after it (from 9787e65) add the top's ECO rounds 12
-and 13 (run t15), which `make` now builds, and on which the B top is built;
-they are not a release, and their full sign-off is under Run t15.
+## Release 1.1
+
+Release 1.1 of the engine is commit b16ecb7: the A top's layout of run t16
+(the fourteenth ECO round on run t15's layout), the partition's of runs g21
+(A) and g24 (B), and the B top of run t16 B (the partition's B step on t16's
+A layout). Its sign-off runs were made from a clean checkout (a `git clone`
+into a new folder, `build/` linked to the project's cache folder), with
+`SIGNOFF_FLAGS=--release`, so that each is its configuration's release run
+(`runs/t16.rst`):
+
+    make -j2 signoff-group signoff-top THREADS=8 THREADS_TOP=10 SIGNOFF_JOBS=4 SIGNOFF_JOBS_TOP=7 SIGNOFF_FLAGS=--release      # at d4f052e
+    make -j2 signoff-group-b signoff-top-b THREADS=8 THREADS_TOP=10 SIGNOFF_JOBS=4 SIGNOFF_JOBS_TOP=7 SIGNOFF_FLAGS=--release  # at b16ecb7
+
+followed by the project checks that `make signoff` runs after them. These
+are `make signoff`'s parts in two calls, not one `make signoff`: the B top
+had to be built again while the A runs went on (a trial B step broke the
+freeze, and the rebuild waited for memory; `runs/t16.rst`). The commits
+between d4f052e and b16ecb7 change only the B top's step and the records,
+none of A's inputs. Every stage was kept by content hash except the B
+top's ECO, finish and views, built in the main checkout at f1474ef. In the
+clone the lock check had nothing to compare (N/A); `signoff run --only
+lock` on each of the four configurations in the project's checkout at
+d4f052e passed.
+
+Release 1.0 was commit 675876c (run t14; `runs/t14.rst`), whose top was not
+signed off.
 
 ## Status
 
-| Level and stepping | Sign-off | Run, commit |
+| Level and stepping | Release 1.1 sign-off | Run, commit |
 |---|---|---|
-| `rdx_group`, A | **SIGNOFF PASS**, 28 checks | g21 at f5f5317 (layout of g16), repeated at a686fa4; `--release` at 380bcdc and again at 675876c in `make signoff` from a clean checkout: SIGNOFF PASS, 29 checks |
-| `rdx_group`, B | **SIGNOFF PASS**, 29 checks | g24, rebuilt byte-identical at 59f50c0; `--release` at 380bcdc and again at 675876c in `make signoff` from a clean checkout: SIGNOFF PASS, 30 checks |
-| `agate_rdx`, A, after the release | **SIGNOFF OPEN**, 29 passed, open: electrical (1 slew pin over 150 ps, 180.8 ps, a pending row); setup +6.5 ps, hold +4.1 ps, DRC, LVS, IR, benches, coverage, gate-level and mutants pass | t15 (ECO rounds 12 and 13 on t14's layout), full run at 45bb8a6 (`runs/t15.rst`) |
-| `agate_rdx`, A | **not signed off**: `--release` at 675876c read SIGNOFF FAIL, 27 passed; failed: electrical (slew, a pending row), coverage (the compile killed for memory) and record (t13's recorded figures) | t14 (ECO rounds 8 to 11 on t13's layout, at 675876c), release run of `make signoff` from a clean checkout |
-| `agate_rdx`, B | **not signed off**: its release run at 675876c had not ended when the session closed; of its checks that had, slack (an output, -4.1 ps) and electrical (slew over 110 ps) failed on pending rows and the others passed | t14 B (the B ECO on t14's A layout, built inside the release run) |
+| `rdx_group`, A | **SIGNOFF PASS**, 28 passed (lock N/A in the clone) | g21, release run at d4f052e |
+| `rdx_group`, B | **SIGNOFF PASS**, 29 passed (lock N/A in the clone) | g24, release run at b16ecb7 |
+| `agate_rdx`, A | **SIGNOFF PASS**, 29 passed (lock N/A in the clone) | t16, release run at d4f052e |
+| `agate_rdx`, B | **not signed off**: its release run had not ended when this was written; of the checks that had, electrical (slew over 110 ps) and slack (setup -37.3 ps on a scan input path, and the output-setup pending row, under which nothing fails any more) failed, and frozen (10 of 10), equivalence, LVS, clocks and the others passed | t16 B, release run at b16ecb7 |
 
-The partition is signed off in both steppings. Release 1.0 below is the
-state at 675876c. After it, run t15 took the top's slow nets round the
-partitions through the spine (ECO rounds 12 and 13): slew at SS went from
-61 pins to 1, setup and hold stay met, and flat timing fell from -2.3 to
--24.4 ps on a scan input path (see Run t15 below). The B top has not been
-built again on t15's layout.
-
-At release 1.0, after its eleventh ECO round
-the top meets setup (+35.2 ps at SS) and hold (+9.4 ps) through the
-partition's views, its clock targets (skew 93.6 ps, insertion 547.6 ps,
-clock-pin and tree slew) and the hold-buffer share (9.02%); it is routed
-clean and proved equivalent. It misses slew on 61 pins of the column
-assembler's long nets, and flat timing reads one scan input path 2.3 ps
-short. Each miss is listed under Open items with its best figure and cause,
-and stands in `signoff/pending`.
+The partition is signed off in both steppings and the top in stepping A.
+The A top's one own check that fails is flat timing, which reads a scan
+input path into `u_group1` 23 ps short at SS, a path that timing through
+the partition's views meets (its worst setup there is +6.7 ps); it stands in `signoff/pending` with four attempts. The B top
+misses its 110 ps slew limit on 498 pins at SS, setup by 37.3 ps on a scan
+input path, and the hold-buffer share (10.74%). Each miss is listed under
+Open items with its best figure and cause, and stands in `signoff/pending`.
 
 ## Targets and results
 
-The table gives each target of the specification against the measured figure
-of each level and stepping, with the run that gave it; the runs' commits are
-listed below the table. Sign-off figures come from `signoff run` (its
-`report.json`), "own" marks the project's checks of `make signoff`. The top's
-A figures come from run t14's release run (`make signoff` from a clean
-checkout of 675876c with `SIGNOFF_FLAGS=--release`) and the project checks
-on it (`make scan-shift-top`, `flat-timing`, `clock-report`,
-`layout-metrics`, `ir-sum`, `pdn-vias`, run on that run's reports at the
-same commit), or of t13, t12 or t09 where named. The B figures marked t14 B come from the B top's release run,
-whose checks up to power had ended when the session closed, and from `make
-check-top-b` and `make layout-metrics-b` on its layout; the others are t13
-B's, the B ECO of t13's A layout. B's targets
-differ from A's in hold uncertainty (10 ps) and max transition (110 ps on
-every net). Power and IR drop rest on the abstract SRAM models (5 mW per
-256x64 SRAM, 12 mW per 256x256 SRAM) and are estimates.
+The table gives each target of the specification against the measured
+figure of each level and stepping, with the run that gave it. Sign-off
+figures come from the release runs above (their `report.json`); "own"
+marks the project's checks, run on those runs' reports and layouts at the
+same commits. B's targets differ from A's in hold uncertainty (10 ps) and
+max transition (110 ps on every net). Power and IR drop rest on the
+abstract SRAM models (5 mW per 256x64 SRAM, 12 mW per 256x256 SRAM) and
+are estimates, as are timing paths through the tile SRAMs, whose only view
+is typical.
 
 | Target | Limit | rdx_group A | rdx_group B | agate_rdx A | agate_rdx B |
 |---|---|---|---|---|---|
-| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +19.5 ps (g21) | +22.5 ps (g24) | +35.2 ps at SS (t14; -0.06 ps in t13, -57.5 ps in t12) | registers met; -4.1 ps on the output to scan_out[4] (t14 B; -14.4 ps in t13 B) |
-| Hold WNS at SS, TT and FF (A 5 ps, B 10 ps uncertainty) | >= 0 ps | +7.0 ps (g21) | +8.9 ps at FF, +13.4 TT, +19.0 SS (g24) | +9.4 ps at FF, +12.7 TT, +16.3 SS (t14; +10.0 at FF in t13) | +2.0 ps at FF, +6.6 TT, +13.1 SS (t14 B) |
-| Max transition, all nets | 150 ps (B 110 ps) | met (g21) | met at 110 ps (g24) | 61 pins over 150 ps at SS, 60 at TT and FF, worst 442 ps (t14; 147 in t13, 270 in t12) | 767 pins over 110 ps at SS, worst 604 ps (t14 B) |
-| Flat setup and hold through both levels (own) | >= 0 ps | | | setup -2.3 ps at SS on one scan input path, hold +16 ps at SS and +3 ps at FF (t14; -21.2 ps in t13) | setup -44 ps at SS, hold met (t13 B) |
-| Clock insertion from `clk`, SS (own) | 600 ps (700 `clk_reg`) | 227.5 to 272.6 ps inside (g16) | 272.9 ps (g24) | 547.6 ps, `clk_reg` 527.7 ps (t14) | 550.8 ps, `clk_reg` 541.8 ps (t14 B) |
-| Clock skew, SS (own) | 100 ps | 45.1 ps (g16) | 45.3 ps (g24) | 93.6 ps, TT 76.5, FF 68.1 (t14; 95.7 ps in t13, 136.9 ps in t12) | 91.8 ps, TT 77.0, FF 69.0 (t14 B) |
-| Clock-pin slew at TT (registers) | 60 ps | 30.3 ps (g21) | met (g24) | 47.6 ps, none of 9,198 pins over (t14; 122.7 ps on 76 in t13) | met (t14 B; 91.3 ps on 66 in t13 B) |
-| Clock slew at every tree pin, SS (own) | 85 ps | 55.9 ps (g16) | 55.9 ps (g24) | 81.8 ps (t14; 197.0 ps in t13) | 80.0 ps (t14 B; 198.5 ps in t13 B) |
-| Port register skew | 50 ps | 19.5 ps (g21) | met (g24) | 36.0 ps at SS (t14) | met (t14 B) |
-| Hold buffers, share of cell area (own) | <= 10% | 7.19% (g21) | 8.27% (g24) | 9.02%, 9,069 cells (t14; 11.18% in t13, 13.50% in t12) | 10.91% (t14 B; 12.20% in t13 B) |
-| Existing cells moved by B (own) | <= 3% | | 0.03% (g24) | 0.20% (t14 B) |
-| Clock buffers added or moved by B (own) | none | | 0 and 0 (g24) | 0 and 0, none resized (t14 B) |
-| Frozen logic, SRAMs, pins, grid, tree topology | unchanged | | 6 of 6 (g24) | 10 of 10 (t14 B) |
-| SLVT share of cells (own) | <= 35% | 18.1% (g21) | | 8.00% (t14) | 7.83% (t14 B) |
-| Supply rails joined to their straps (own) | every rail | | | 0 of 3,666 short (t14, the t11 grid) | the A grid |
-| Static IR drop (est.) | 1% + 2% = 3% | 0.40% VDD, 0.36% VSS (g21) | within 1% (g24) | 1.75% VDD, 1.71% VSS; 2.15% and 2.07% with the partition (t14 release run; 10.4% VSS in t09) | not ended (t14 B) |
-| Power at TT on the workload (est.) | | 39.3 mW (g21) | 39.4 mW (g24) | 192.8 mW with the partitions (t13) | passed, figure not read (t14 B, unfinished run) |
-| DRC, LVS, routing | clean | clean (g21) | clean (g24) | clean (t14 release run: DRC 258 rules on the whole GDS) | LVS and routing clean (t14 B); DRC not ended |
-| Equivalence of the final netlist to the RTL | proved | proved (g21) | proved (g24) | proved (t14) | proved (t14 B) |
+| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +19.5 ps (g21) | +22.5 ps (g24) | +6.7 ps (t16; +35.2 ps in t14) | -37.3 ps at SS, `scan_in[14]` into `u_group3`, 3 endpoints; outputs met (t16 B; output -4.1 ps in t14 B) |
+| Hold WNS at SS, TT and FF (A 5 ps, B 10 ps uncertainty) | >= 0 ps | +7.0 ps at FF, +13.2 TT, +19.2 SS (g21) | +8.9 ps at FF, +13.4 TT, +19.0 SS (g24) | +8.6 ps at FF, +12.0 TT, +16.1 SS (t16) | +1.7 ps at FF, +9.5 TT, +13.7 SS (t16 B) |
+| Max transition, all nets | 150 ps (B 110 ps) | met (g21) | met at 110 ps (g24) | met: worst 148.5 ps at SS, 145.0 TT, 143.7 FF (t16; 61 pins over in t14) | 498 pins over 110 ps at SS, 106 at TT, 67 at FF, worst 223.2 ps (t16 B; 767 in t14 B) |
+| Flat setup and hold through both levels (own) | >= 0 ps | | | setup -23 ps at SS on `scan_in[7]` into `u_group1` (TNS -39 ps), hold +16 ps at SS and +3 ps at FF; shift met (t16; -2.3 ps in t14) | setup -64 ps at SS on `scan_in[7]` into `u_group1`, hold -3 ps at FF (`u_group3`'s port register to the merge); shift met (t16 B) |
+| Clock insertion from `clk`, SS (own) | 600 ps (700 `clk_reg`) | 227.5 to 272.6 ps inside (g16) | 272.9 ps (g24) | 551.2 ps, `clk_reg` 543.0 ps (t16) | 554.4 ps, `clk_reg` 542.5 ps (t16 B) |
+| Clock skew, SS (own) | 100 ps | 45.1 ps (g16) | 45.3 ps (g24) | 93.2 ps, TT 75.9, FF 67.2 (t16) | 95.0 ps, TT 76.4, FF 67.7 (t16 B) |
+| Clock-pin slew at TT (registers) | 60 ps | 30.3 ps (g21) | 30.3 ps (g24) | 46.3 ps, none of 9,198 pins over (t16) | met (t16 B, `clocks`) |
+| Clock slew at every tree pin, SS (own) | 85 ps | 55.9 ps (g16) | 55.9 ps (g24) | 80.0 ps, TT 65.2, FF 59.3 (t16) | 80.0 ps, TT 65.1, FF 59.6 (t16 B) |
+| Port register skew | 50 ps | 19.5 ps (g21) | 19.5 ps (g24) | 38.1 ps at SS (t16) | met (t16 B, `clocks`) |
+| Hold buffers, share of cell area (own) | <= 10% | 7.19% (g21) | 8.27% (g24) | 9.20% (t16; 9.02% in t14) | 10.74% (t16 B; 10.91% in t14 B) |
+| Existing cells moved by B (own) | <= 3% | | 0.03% (g24) | | 0.20% (t16 B) |
+| Clock buffers added, moved or removed by B (own) | none | | 0, 0, 0 (g24) | | 0, 0, 0 (t16 B) |
+| Frozen logic, SRAMs, pins, grid, tree topology | unchanged | | 6 of 6 (g24) | | 10 of 10 (t16 B) |
+| Supply rails joined to their straps (own) | every rail | | | 0 of 3,666 short (t16) | the A grid |
+| Static IR drop (est.) | 1% + 2% = 3% | 0.40% VDD, 0.36% VSS (g21) | within 1% (g24) | 1.75% VDD, 1.71% VSS; 2.15% VDD and 2.07% VSS with the partition (t16) | not ended (t16 B) |
+| Power at TT on the workload (est.) | | 39.3 mW (g21) | 39.4 mW (g24) | 192.8 mW with the partitions (t16) | not ended (t16 B) |
+| DRC, LVS, routing | clean | clean (g21) | clean (g24) | clean, DRC 258 rules on the whole GDS (t16) | LVS clean (t16 B); routing and DRC not ended |
+| Equivalence of the final netlist to the RTL | proved | proved (g21) | proved (g24) | proved (t16) | proved (t16 B) |
 | Synthesized cells | 24,000 / 18,000 planned | 20,092 (g21) | 20,092 (g24) | 28,783 (t11) | 28,783 |
-| Records, listing beats and columns per 1,000 cycles | 1000 | 1000 (g21) | 1000 (g24) | 1000, 1000 (t14 release run) | not run |
-| Bench runs passing (RTL) | all | 15 of 15 (g21 repeated) | 15 of 15 (g24) | 15 of 15 (t14 release run) | 15 of 15 (t14 B release run) |
-| Gate-level runs (synthesized and final netlist) | all | 24 of 24 (g21) | 24 of 24 (g24) | 24 of 24 (t14 release run) | not run |
-| Coverage, lines and branches | 90% | pass (g21) | pass (g24) | 99.8 / 99.2% (t14, a coverage-only run at 675876c; the release run's compile was killed for memory) | not run |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | pass (g21) | pass (g24) | 28 of 30, 19 of 20 (t14 release run) | not run |
-| Scan shift through every chain of the final netlist (own) | all | 4 chains (g21) | 4 chains, 4,585 flops (g24) | 20 chains, 27,534 flops (t14) | not run |
+| Cells after layout | | 23,967 (g21) | 24,761 (g24) | 45,114, 6,714.4 um2 (t16) | 47,461 (t16 B) |
+| Records, listing beats and columns per 1,000 cycles | 1000 | 1000 (g21) | 1000 (g24) | 1000, 1000 (t16) | not ended (t16 B) |
+| Bench runs passing (RTL) | all | 15 of 15 (g21) | 15 of 15 (g24) | 15 of 15 (t16) | not ended (t16 B) |
+| Gate-level runs (synthesized and final netlist) | all | 24 of 24 (g21) | 24 of 24 (g24) | 24 of 24 (t16) | not ended (t16 B) |
+| Coverage, lines and branches | 90% | pass (g21) | pass (g24) | 99.8 / 99.2% (t16) | not ended (t16 B) |
+| Mutants caught (all, control) | 85%, 70% | pass (g21) | pass (g24) | 28 of 30, 19 of 20 (t16) | not ended (t16 B) |
+| Scan shift through every chain of the final netlist (own) | all | 4 chains, 4,585 flops (release 1.1) | 4 chains, 4,585 flops (release 1.1) | 20 chains, 27,534 flops (t16) | 20 chains, 27,534 flops (t16 B) |
+| Four-state reset simulation (own, `make xcheck`) | no X after reset | | | no X, 7 of 7 rows (t16) | |
 
-The runs' commits are: g21 at f5f5317 from a clean checkout (the layout of
-g16), its sign-off repeated at a686fa4 and its `--release` run at 380bcdc;
-g24 rebuilt at 59f50c0, its `--release` run at 380bcdc; t12 from 7114c84 to
-59f50c0; t13 and t13 B from 8623c38 to cc544b9, their sign-off runs started
-at 380bcdc; t14's ECO rounds ran from the scripts committed at 675876c, and
-its sign-off groups on that layout.
-
-## Run t15: after release 1.0
-
-Two ECO rounds on t14's layout, at 9787e65 and 45bb8a6 (`make eco13-top`,
-`runs/t15.rst`, two trials there too). The partitions take M1 to M6 and the
-top's M7 runs north-south, so a net that faces its load across a partition
-has to go round it; t14's 61 slew pins were such column-assembler nets,
-routed through the strip between the core's and the die's edge where no
-buffer can stand. Round 12 (`flow/agate_rdx/eco_crossings.tcl`) takes each
-one over 110 ps through the spine with buffers at most 60 um apart, where
-its slack covers the chain (60 nets); round 13
-(`flow/agate_rdx/eco_slow_nets.tcl`) sizes or buffers the drivers of the
-last nets over 130 ps.
-
-| Target | Limit | agate_rdx A, t15 (sign-off groups and own checks) |
-|---|---|---|
-| Setup WNS at SS | >= 0 ps | +6.5 ps |
-| Hold WNS | >= 0 ps | +4.1 ps |
-| Max transition | 150 ps | 1 pin over at SS, TT and FF: `u_col_asm/_11519_/A` 180.8 ps (61 in t14) |
-| Clock-pin slew at TT, port register skew | 60 ps, 50 ps | pass (`clocks`) |
-| Flat setup (own) | >= 0 ps | -24.4 ps at SS (`scan_in[7]` into `u_group1`), -15.7 ps (`scan_in[14]`); hold +13 ps at SS |
-| Clock skew and insertion at SS (own) | 100 ps, 600 ps | 93.7 ps (TT 77.1, FF 68.1), 551.9 ps; `clk_reg` 543.1 ps |
-| Clock slew at every tree pin, SS (own) | 85 ps | 80.0 ps |
-| Hold buffers, share of cell area (own) | <= 10% | 9.07% |
-| Supply rails joined to their straps (own) | every rail | 0 of 3,666 short |
-| Scan shift through every chain of the final netlist (own) | all | 20 chains, 27,534 flops |
-| Cell area | | 6,704.7 um2, 44,951 cells (t14: 6,657.8 um2) |
-
-The sign-off groups are `signoff run signoff/agate_rdx.toml --only
-electrical,slack,clocks` at 45bb8a6; flat timing is `scripts/flat_timing.tcl`
-on that run's netlist and extraction; `make clock-report`, `make
-layout-metrics`, `make pdn-vias`, `make scan-shift-top` and `make ir-sum`
-read the full run of the top at 45bb8a6 (`signoff run
-signoff/agate_rdx.toml -j 7`), which read SIGNOFF OPEN: 29 checks passed
-(DRC, LVS, routing, equivalence, slack, clocks, IR 1.75/1.71%, power
-192.8 mW estimated, 15 of 15 bench runs, coverage, 24 of 24 gate-level
-runs, mutants, record) and only the pending slew row is open. IR drop with
-the partition's: 2.15% VDD, 2.07% VSS (limit 3%).
+The partition's figures are from its release runs of release 1.1 where no
+run is named (the layouts of g16/g21 and g24, unchanged since). Run t16's
+A figures are from the A top's release run at d4f052e and the project
+checks on it; t16 B's from the B top's release run at b16ecb7 and the B
+checks on its layout and extraction.
 
 ## Open items
 
-The following is open or known to be weak. Each sign-off miss of the top
-stands in `signoff/pending` with its figure from the last run that measured
-it; the project's own rows there carry the rest.
+The following is open or known to be weak. Each sign-off miss stands in
+`signoff/pending` with its figure from the last run that measured it; the
+project's own rows there carry the rest.
 
-- Slew on the top: 1 pin over 150 ps at SS on run t15 (180.8 ps on
-  `u_col_asm/_11519_/A`, whose driver round 13 sized on the extraction and
-  whose net its route then took longer); a fourteenth round that sizes it
-  again was not run. At release 1.0 (t14): 61 pins over 150 ps at SS, worst
-  442 ps (B on t13: 705 over 110 ps). Each was the far end of one of about
-  60 column-assembler nets from the channel west of the south-east or
-  north-east partition to the east column, which went round the partition
-  through the strip at the die's edge (t14's record had them straight over
-  the partition, which no horizontal layer of the top can cross). Three
-  attempts missed before round 12 took them through the spine: the route
-  stage's repair on global-route parasitics (t11, t12), drivers sized up to
-  BUFx24 (round 3) and split buffers (round 4, legalized to either end of
-  the wire). A placement region that keeps the column assembler in the east
-  column and the spine's east end would keep such nets short from the
-  start; it needs the top rebuilt from its placement.
-- Flat timing: -24.4 ps at SS on run t15 (`scan_in[7]` into `u_group1`),
-  -2.3 ps at release 1.0 (t14, `scan_in[15]` into `u_group3`), against
-  positive slack through the partition's views: inside the partition the
-  chain's first scan input sits behind an HB4xp67 hold cell whose delay
-  grows with the slew of the top's wire (146 to 189 ps at SS flat), which
-  the partition's views, written with a sharp edge, do not show. Four
-  attempts missed: sizing the top's buffers (rounds 8 and 10), buffers
-  spread along the wires (trial t15a, -40.8 ps) and a buffer in front of
-  each partition scan pin (trial t15b, views -49.2 ps); round 12's slew
-  repair then put a BUFx2 on `u_group1`'s scan wire, which cost `scan_in[7]`
+- Flat timing of the A top: setup -23 ps at SS on run t16 (`scan_in[7]` into
+  `u_group1`), a path that timing through the partition's views meets. Inside the
+  partition the chain's first scan input sits behind an HB4xp67 hold cell
+  whose delay grows with the slew of the top's wire (146 to 189 ps at SS
+  flat), which the partition's views, written with a sharp edge, do not
+  show. Four attempts missed: sizing the top's buffers (rounds 8 and 10),
+  buffers spread along the wires (trial t15a, -40.8 ps) and a buffer in
+  front of each partition scan pin (trial t15b, views -49.2 ps); round 12's
+  slew repair put a BUFx2 on `u_group1`'s scan wire, which cost `scan_in[7]`
   28 ps. The cure lies in the partition (no delay cell first on a scan
   input that the top feeds from far away) or in views written with the
-  top's slew at those pins.
-- The B stepping is built on the A top's last ECO round; `make` now builds
-  it on round 13, but it was not built or run on t15's layout, so B's
-  figures below are t14 B's (on round 11).
-- The B top (t14 B, built inside the release run): output setup -4.1 ps to
-  `scan_out[4]` (the wire from `u_group1`'s scan pin crosses `u_group0`),
-  767 pins over 110 ps, hold buffers 10.91% (A's 9.02% and 2,437 B hold
-  cells for 10 ps of uncertainty). Its release run had not ended when the
-  session closed: bench, coverage, mutants, gate-level, RTL, IR, DRC and
-  the record had not reported, and `make signoff`'s project checks after
-  the four runs had not started; the B checks named above were run beside
-  it at the same commit. A second release run of the B top on t14 B,
-  started at the beginning of run t15's work, lost its coverage compile to
-  the out-of-memory kill beside t15a's detailed route and was stopped.
-- The top A's release run lost its coverage check to the kernel's
-  out-of-memory kill of the instrumented bench's compile (18 GB) while the B
-  ECO's route and the B run's compiles ran beside it; a coverage-only run at
-  the same commit afterwards passed (99.8% of lines, 99.2% of branches).
-- The top's runs are not from a clean build folder: its layout was built
-  stage by stage over several sessions in one cache folder, each stage
-  rebuilt when its inputs' content changed; `make signoff` from a clean
-  checkout reuses those stages by content hash. The tree stage was put back
-  to its t12 form so that the layout stands; its fix for the tile SRAMs'
-  clock (skip gated leaves) waits for the next rebuild, and the second ECO
-  round's step stands in for it.
-- Each ECO round's `repair_design` buffers the column assembler's long nets
-  again (8 or 9 buffers a round), and the legalizer puts them at the ends of
-  the wire; round 11 took out 224 such buffers that only drove the next one.
-- The ECO sessions time hold with SS and FF loaded together; sign-off, one
-  corner a session, reads hold 1 to 6 ps apart from them.
-- CI passed in 46 minutes at the last landing (2,773 s) against its
+  top's slew at those pins; both need the partition and the top rebuilt.
+- The B top: 498 pins over 110 ps at SS (767 in t14 B): nets that A's
+  150 ps limit lets pass, and the hold cells' own outputs; the B ECO's
+  `repair_design` times a net that it has changed from the wire load and
+  does not see the routed wire. A trial that sized or buffered the drivers
+  of 547 such nets on the extraction first took the count to 318, but moved
+  20 clock buffers and 3.02% of the cells, which the freeze forbids, and was
+  dropped (`runs/t16.rst`). Setup misses by 37.3 ps at SS on
+  `scan_in[14]` into `u_group3` (A: +6.7 ps), where the B ECO's hold cells
+  for 10 ps of uncertainty sit on the scan input path. Hold buffers are
+  10.74% of its cell area (A's 9.20% and 2,000 B hold cells).
+- The B top's release run (started at b16ecb7 after the partition's B run) had not ended when this was written; its bench, coverage, mutants, gate-level, routing, power, IR, DRC and record checks had not reported. `make ir-sum-b` needs its IR report and was not run. The B flat timing also misses hold by 3 ps at FF from `u_group3`'s port register to the merge, where the partition's views read the path met (hold inside a block reads a few ps worse flat than through its views).
+- The A top's layout was built stage by stage over several sessions in one
+  cache folder, each stage rebuilt when its inputs' content changed; the
+  release runs reuse those stages by content hash. The tree stage was put
+  back to its t12 form so that the layout stands; its fix for the tile
+  SRAMs' clock (skip gated leaves) waits for the next rebuild, and the
+  second ECO round's step stands in for it.
+- During the A release run its coverage compile was held twice with
+  SIGSTOP (50 minutes in all) while the B top's ECO route ran beside it,
+  and the kernel killed one B ECO for memory (`runs/t16.rst`); the checks
+  that ran read PASS.
+- Each ECO round's own hold repair, timed with SS and FF loaded together,
+  adds 130 to 160 hold cells that sign-off, one corner a session, does not
+  ask for; the routine DRT-1231 retry adds about 20 minutes to each round.
+  The incremental global route in the round-14 step writes its congestion
+  report to a file with a garbled name in the working folder (seen once,
+  deleted).
+- The Makefile's ECO round targets repeat one pattern fourteen times.
+- CI passed in 60 minutes at the last landing (3,588 s) against its
   20-minute aim, most of it Verilator C++ files of the top bench that
   compile on one core each.
 - Two of the top's mutants cannot be caught at the top: the reset value of
@@ -268,7 +215,7 @@ and the rest runs beside them, because each build of the top bench is one
 Verilator C++ file of 250 to 410 MB that compiles on one core for 18 to 28
 minutes. From an empty build folder with an empty HOME, `.ci/run` took 28.0
 minutes at 8 cores before the benches' checks of gaps V1 to V5 were added,
-and CI took 49 to 51 minutes with them (2,963 s at the last landing).
+and CI took 46 to 60 minutes with them (3,588 s at the last landing).
 
 The sign-off command is:
 
@@ -305,7 +252,10 @@ the extraction, the clock window, long nets cut), `eco5-top` and `eco7-top`
 fed again along the spine and the channel), `eco8-top` (port drivers, tie
 cells, scan paths, clock leaves rebuilt), `eco9-top` (the rebuilt leaves
 sized), `eco10-top` (hold cells made smaller, scan input paths),
-`eco11-top` (slow drivers sized, buffer chains trimmed) and `final-top`,
+`eco11-top` (slow drivers sized, buffer chains trimmed), `eco12-top`
+(nets round a partition taken through the spine with buffers), `eco13-top`
+(the last slow drivers sized or buffered), `eco14-top` (the last slow nets
+cut at their bend) and `final-top`,
 each round on the extraction of the one before (the specification, section
 8.4). The partition keeps the shared stages in `flow/lib/`.
 
