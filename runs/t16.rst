@@ -251,3 +251,16 @@ layout-metrics-b``, in the clone at b16ecb7):
 
 ``make ir-sum-b`` reads the B top's IR report, which its run had not
 written yet, and was not run.
+
+Hand-off
+--------
+
+``make handoff THREADS=8 THREADS_TOP=10`` at 09aa69e, every view stage kept
+by content hash:
+
+.. code-block:: text
+
+   handoff: build/handoff/a_rdx_group, 12 files
+   handoff: build/handoff/a_agate_rdx, 12 files
+   handoff: build/handoff/b_rdx_group, 14 files
+   handoff: build/handoff/b_agate_rdx, 14 files
