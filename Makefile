@@ -244,22 +244,30 @@ eco-top: route-top
 	    --outputs $(TOP)/$(ECO_STAGE).odb $(TOP_RUN) $(ECO_RUN) ECO_STEPS=$(TOP_ECO_STEPS) \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 
+# One ECO round of the top after the first: FROM and STAGE name the input
+# and output databases, STEPS the step file that the stage sources ahead of
+# its repairs (none when empty), FILES the files that the step file sources.
+# $(call top_eco_round,FROM,STAGE,STEPS,FILES)
+define top_eco_round
+	@$(STAGE) --name $(TOP)/$(2)_pre --log $(TOP)/logs/$(2)_pre.log \
+	    --inputs $(TOP)/$(1).odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
+	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
+	    --outputs $(TOP)/$(2)_pre.spef $(TOP_RUN) ECO_FROM=$(1) ECO_STAGE=$(2) ECO_PHASE=parasitics \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	@$(STAGE) --name $(TOP)/$(2) --log $(TOP)/logs/$(2).log \
+	    --inputs $(TOP)/$(1).odb $(TOP)/$(2)_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
+	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(3) $(4) \
+	    --outputs $(TOP)/$(2).odb $(TOP_RUN) ECO_FROM=$(1) ECO_STAGE=$(2) ECO_STEPS=$(3) \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+endef
+
 # A second round repairs what the first one's own changes left on its
 # extraction: 272 slew misses in run t12, the worst 1.5 ns behind a BUFx2 of
 # the first round's slew repair driving 69 fF, and hold on the leaves behind
 # its repeaters. Its step moves tile SRAM clocks off gated branches.
 TOP_ECO2_STEPS ?= flow/agate_rdx/eco_tile_clock.tcl
 eco2-top: eco-top
-	@$(STAGE) --name $(TOP)/6_eco2_pre --log $(TOP)/logs/6_eco2_pre.log \
-	    --inputs $(TOP)/6_eco.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
-	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
-	    --outputs $(TOP)/6_eco2_pre.spef $(TOP_RUN) ECO_FROM=6_eco ECO_STAGE=6_eco2 ECO_PHASE=parasitics \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
-	@$(STAGE) --name $(TOP)/6_eco2 --log $(TOP)/logs/6_eco2.log \
-	    --inputs $(TOP)/6_eco.odb $(TOP)/6_eco2_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO2_STEPS) \
-	    --outputs $(TOP)/6_eco2.odb $(TOP_RUN) ECO_FROM=6_eco ECO_STAGE=6_eco2 ECO_STEPS=$(TOP_ECO2_STEPS) \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	$(call top_eco_round,6_eco,6_eco2,$(TOP_ECO2_STEPS),)
 
 # A third round sizes on the second round's extraction, where every net
 # that the first two changed is routed: drivers of slow signal nets (270
@@ -269,16 +277,7 @@ eco2-top: eco-top
 TOP_ECO3_STEPS ?= flow/agate_rdx/eco3_steps.tcl
 TOP_ECO3_FILES := flow/agate_rdx/eco_resize.tcl flow/agate_rdx/eco_clock_window.tcl flow/agate_rdx/eco_hold_trim.tcl
 eco3-top: eco2-top
-	@$(STAGE) --name $(TOP)/6_eco3_pre --log $(TOP)/logs/6_eco3_pre.log \
-	    --inputs $(TOP)/6_eco2.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
-	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
-	    --outputs $(TOP)/6_eco3_pre.spef $(TOP_RUN) ECO_FROM=6_eco2 ECO_STAGE=6_eco3 ECO_PHASE=parasitics \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
-	@$(STAGE) --name $(TOP)/6_eco3 --log $(TOP)/logs/6_eco3.log \
-	    --inputs $(TOP)/6_eco2.odb $(TOP)/6_eco3_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO3_STEPS) $(TOP_ECO3_FILES) \
-	    --outputs $(TOP)/6_eco3.odb $(TOP_RUN) ECO_FROM=6_eco2 ECO_STAGE=6_eco3 ECO_STEPS=$(TOP_ECO3_STEPS) \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	$(call top_eco_round,6_eco2,6_eco3,$(TOP_ECO3_STEPS),$(TOP_ECO3_FILES))
 
 # A fourth round runs the same steps on the third round's extraction, where
 # the leaves behind the third round's clock chains are routed and timed, and
@@ -286,31 +285,13 @@ eco3-top: eco2-top
 TOP_ECO4_STEPS ?= flow/agate_rdx/eco4_steps.tcl
 TOP_ECO4_FILES := $(TOP_ECO3_FILES) flow/agate_rdx/eco_signal_split.tcl
 eco4-top: eco3-top
-	@$(STAGE) --name $(TOP)/6_eco4_pre --log $(TOP)/logs/6_eco4_pre.log \
-	    --inputs $(TOP)/6_eco3.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
-	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
-	    --outputs $(TOP)/6_eco4_pre.spef $(TOP_RUN) ECO_FROM=6_eco3 ECO_STAGE=6_eco4 ECO_PHASE=parasitics \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
-	@$(STAGE) --name $(TOP)/6_eco4 --log $(TOP)/logs/6_eco4.log \
-	    --inputs $(TOP)/6_eco3.odb $(TOP)/6_eco4_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO4_STEPS) $(TOP_ECO4_FILES) \
-	    --outputs $(TOP)/6_eco4.odb $(TOP_RUN) ECO_FROM=6_eco3 ECO_STAGE=6_eco4 ECO_STEPS=$(TOP_ECO4_STEPS) \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	$(call top_eco_round,6_eco3,6_eco4,$(TOP_ECO4_STEPS),$(TOP_ECO4_FILES))
 
 # A fifth round repairs hold and setup on the fourth round's extraction,
 # with no steps: the fourth round's hold cells were placed while the leaves
 # behind its one new clock chain were timed without its wire.
 eco5-top: eco4-top
-	@$(STAGE) --name $(TOP)/6_eco5_pre --log $(TOP)/logs/6_eco5_pre.log \
-	    --inputs $(TOP)/6_eco4.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
-	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
-	    --outputs $(TOP)/6_eco5_pre.spef $(TOP_RUN) ECO_FROM=6_eco4 ECO_STAGE=6_eco5 ECO_PHASE=parasitics \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
-	@$(STAGE) --name $(TOP)/6_eco5 --log $(TOP)/logs/6_eco5.log \
-	    --inputs $(TOP)/6_eco4.odb $(TOP)/6_eco5_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
-	    --outputs $(TOP)/6_eco5.odb $(TOP_RUN) ECO_FROM=6_eco4 ECO_STAGE=6_eco5 ECO_STEPS= \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	$(call top_eco_round,6_eco4,6_eco5,,)
 
 # A sixth round feeds again, along the spine and the channels, the clock
 # chains of rounds 3 and 4 that crossed a partition (the legalizer had moved
@@ -318,29 +299,10 @@ eco5-top: eco4-top
 # seventh, without steps, repairs hold on its extraction.
 TOP_ECO6_STEPS ?= flow/agate_rdx/eco6_steps.tcl
 eco6-top: eco5-top
-	@$(STAGE) --name $(TOP)/6_eco6_pre --log $(TOP)/logs/6_eco6_pre.log \
-	    --inputs $(TOP)/6_eco5.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
-	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
-	    --outputs $(TOP)/6_eco6_pre.spef $(TOP_RUN) ECO_FROM=6_eco5 ECO_STAGE=6_eco6 ECO_PHASE=parasitics \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
-	@$(STAGE) --name $(TOP)/6_eco6 --log $(TOP)/logs/6_eco6.log \
-	    --inputs $(TOP)/6_eco5.odb $(TOP)/6_eco6_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO6_STEPS) \
-	             flow/agate_rdx/eco_clock_channel.tcl \
-	    --outputs $(TOP)/6_eco6.odb $(TOP_RUN) ECO_FROM=6_eco5 ECO_STAGE=6_eco6 ECO_STEPS=$(TOP_ECO6_STEPS) \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	$(call top_eco_round,6_eco5,6_eco6,$(TOP_ECO6_STEPS),flow/agate_rdx/eco_clock_channel.tcl)
 
 eco7-top: eco6-top
-	@$(STAGE) --name $(TOP)/6_eco7_pre --log $(TOP)/logs/6_eco7_pre.log \
-	    --inputs $(TOP)/6_eco6.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
-	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
-	    --outputs $(TOP)/6_eco7_pre.spef $(TOP_RUN) ECO_FROM=6_eco6 ECO_STAGE=6_eco7 ECO_PHASE=parasitics \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
-	@$(STAGE) --name $(TOP)/6_eco7 --log $(TOP)/logs/6_eco7.log \
-	    --inputs $(TOP)/6_eco6.odb $(TOP)/6_eco7_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
-	    --outputs $(TOP)/6_eco7.odb $(TOP_RUN) ECO_FROM=6_eco6 ECO_STAGE=6_eco7 ECO_STEPS= \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	$(call top_eco_round,6_eco6,6_eco7,,)
 
 # An eighth round sizes the output port drivers and the scan port paths on
 # the seventh round's extraction, gives tied ports tie cells of their own
@@ -349,32 +311,14 @@ eco7-top: eco6-top
 TOP_ECO8_STEPS ?= flow/agate_rdx/eco8_steps.tcl
 TOP_ECO8_FILES := flow/agate_rdx/eco_port_drivers.tcl flow/agate_rdx/eco_clock_leaf.tcl
 eco8-top: eco7-top
-	@$(STAGE) --name $(TOP)/6_eco8_pre --log $(TOP)/logs/6_eco8_pre.log \
-	    --inputs $(TOP)/6_eco7.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
-	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
-	    --outputs $(TOP)/6_eco8_pre.spef $(TOP_RUN) ECO_FROM=6_eco7 ECO_STAGE=6_eco8 ECO_PHASE=parasitics \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
-	@$(STAGE) --name $(TOP)/6_eco8 --log $(TOP)/logs/6_eco8.log \
-	    --inputs $(TOP)/6_eco7.odb $(TOP)/6_eco8_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO8_STEPS) $(TOP_ECO8_FILES) \
-	    --outputs $(TOP)/6_eco8.odb $(TOP_RUN) ECO_FROM=6_eco7 ECO_STAGE=6_eco8 ECO_STEPS=$(TOP_ECO8_STEPS) \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	$(call top_eco_round,6_eco7,6_eco8,$(TOP_ECO8_STEPS),$(TOP_ECO8_FILES))
 
 # A ninth round sizes the rebuilt leaves' drivers on the eighth round's
 # extraction and repairs hold on it.
 TOP_ECO9_STEPS ?= flow/agate_rdx/eco9_steps.tcl
 TOP_ECO9_FILES := flow/agate_rdx/eco_clock_leaf_size.tcl
 eco9-top: eco8-top
-	@$(STAGE) --name $(TOP)/6_eco9_pre --log $(TOP)/logs/6_eco9_pre.log \
-	    --inputs $(TOP)/6_eco8.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
-	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
-	    --outputs $(TOP)/6_eco9_pre.spef $(TOP_RUN) ECO_FROM=6_eco8 ECO_STAGE=6_eco9 ECO_PHASE=parasitics \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
-	@$(STAGE) --name $(TOP)/6_eco9 --log $(TOP)/logs/6_eco9.log \
-	    --inputs $(TOP)/6_eco8.odb $(TOP)/6_eco9_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO9_STEPS) $(TOP_ECO9_FILES) \
-	    --outputs $(TOP)/6_eco9.odb $(TOP_RUN) ECO_FROM=6_eco8 ECO_STAGE=6_eco9 ECO_STEPS=$(TOP_ECO9_STEPS) \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	$(call top_eco_round,6_eco8,6_eco9,$(TOP_ECO9_STEPS),$(TOP_ECO9_FILES))
 
 # A tenth round puts tied ports back on the nets of their names and makes
 # hold cells smaller where the ninth round's extraction shows their delay
@@ -382,16 +326,7 @@ eco9-top: eco8-top
 TOP_ECO10_STEPS ?= flow/agate_rdx/eco10_steps.tcl
 TOP_ECO10_FILES := flow/agate_rdx/eco_port_names.tcl flow/agate_rdx/eco_hold_downsize.tcl flow/agate_rdx/eco_scan_inputs.tcl
 eco10-top: eco9-top
-	@$(STAGE) --name $(TOP)/6_eco10_pre --log $(TOP)/logs/6_eco10_pre.log \
-	    --inputs $(TOP)/6_eco9.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
-	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
-	    --outputs $(TOP)/6_eco10_pre.spef $(TOP_RUN) ECO_FROM=6_eco9 ECO_STAGE=6_eco10 ECO_PHASE=parasitics \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
-	@$(STAGE) --name $(TOP)/6_eco10 --log $(TOP)/logs/6_eco10.log \
-	    --inputs $(TOP)/6_eco9.odb $(TOP)/6_eco10_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO10_STEPS) $(TOP_ECO10_FILES) \
-	    --outputs $(TOP)/6_eco10.odb $(TOP_RUN) ECO_FROM=6_eco9 ECO_STAGE=6_eco10 ECO_STEPS=$(TOP_ECO10_STEPS) \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	$(call top_eco_round,6_eco9,6_eco10,$(TOP_ECO10_STEPS),$(TOP_ECO10_FILES))
 
 # An eleventh round sizes the drivers of slow signal nets on the tenth
 # round's extraction and takes out signal buffers that only drive the next
@@ -400,16 +335,7 @@ eco10-top: eco9-top
 TOP_ECO11_STEPS ?= flow/agate_rdx/eco11_steps.tcl
 TOP_ECO11_FILES := flow/agate_rdx/eco_resize.tcl flow/agate_rdx/eco_chain_trim.tcl
 eco11-top: eco10-top
-	@$(STAGE) --name $(TOP)/6_eco11_pre --log $(TOP)/logs/6_eco11_pre.log \
-	    --inputs $(TOP)/6_eco10.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
-	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
-	    --outputs $(TOP)/6_eco11_pre.spef $(TOP_RUN) ECO_FROM=6_eco10 ECO_STAGE=6_eco11 ECO_PHASE=parasitics \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
-	@$(STAGE) --name $(TOP)/6_eco11 --log $(TOP)/logs/6_eco11.log \
-	    --inputs $(TOP)/6_eco10.odb $(TOP)/6_eco11_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO11_STEPS) $(TOP_ECO11_FILES) \
-	    --outputs $(TOP)/6_eco11.odb $(TOP_RUN) ECO_FROM=6_eco10 ECO_STAGE=6_eco11 ECO_STEPS=$(TOP_ECO11_STEPS) \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	$(call top_eco_round,6_eco10,6_eco11,$(TOP_ECO11_STEPS),$(TOP_ECO11_FILES))
 
 # A twelfth round takes the slow nets that go round a partition (the top's
 # slew misses at SS) through the spine with buffers, and repairs slew on
@@ -417,48 +343,21 @@ eco11-top: eco10-top
 TOP_ECO12_STEPS ?= flow/agate_rdx/eco12_steps.tcl
 TOP_ECO12_FILES := flow/agate_rdx/eco_crossings.tcl
 eco12-top: eco11-top
-	@$(STAGE) --name $(TOP)/6_eco12_pre --log $(TOP)/logs/6_eco12_pre.log \
-	    --inputs $(TOP)/6_eco11.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
-	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
-	    --outputs $(TOP)/6_eco12_pre.spef $(TOP_RUN) ECO_FROM=6_eco11 ECO_STAGE=6_eco12 ECO_PHASE=parasitics \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
-	@$(STAGE) --name $(TOP)/6_eco12 --log $(TOP)/logs/6_eco12.log \
-	    --inputs $(TOP)/6_eco11.odb $(TOP)/6_eco12_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO12_STEPS) $(TOP_ECO12_FILES) \
-	    --outputs $(TOP)/6_eco12.odb $(TOP_RUN) ECO_FROM=6_eco11 ECO_STAGE=6_eco12 ECO_STEPS=$(TOP_ECO12_STEPS) \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	$(call top_eco_round,6_eco11,6_eco12,$(TOP_ECO12_STEPS),$(TOP_ECO12_FILES))
 
 # A thirteenth round sizes or buffers the drivers of the twelfth round's
 # last slow nets, on its extraction.
 TOP_ECO13_STEPS ?= flow/agate_rdx/eco13_steps.tcl
 TOP_ECO13_FILES := flow/agate_rdx/eco_slow_nets.tcl
 eco13-top: eco12-top
-	@$(STAGE) --name $(TOP)/6_eco13_pre --log $(TOP)/logs/6_eco13_pre.log \
-	    --inputs $(TOP)/6_eco12.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
-	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
-	    --outputs $(TOP)/6_eco13_pre.spef $(TOP_RUN) ECO_FROM=6_eco12 ECO_STAGE=6_eco13 ECO_PHASE=parasitics \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
-	@$(STAGE) --name $(TOP)/6_eco13 --log $(TOP)/logs/6_eco13.log \
-	    --inputs $(TOP)/6_eco12.odb $(TOP)/6_eco13_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO13_STEPS) $(TOP_ECO13_FILES) \
-	    --outputs $(TOP)/6_eco13.odb $(TOP_RUN) ECO_FROM=6_eco12 ECO_STAGE=6_eco13 ECO_STEPS=$(TOP_ECO13_STEPS) \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	$(call top_eco_round,6_eco12,6_eco13,$(TOP_ECO13_STEPS),$(TOP_ECO13_FILES))
 
 # A fourteenth round cuts the thirteenth round's last slow net at its bend
 # with a buffer, on its extraction.
 TOP_ECO14_STEPS ?= flow/agate_rdx/eco14_steps.tcl
 TOP_ECO14_FILES := flow/agate_rdx/eco_split_nets.tcl
 eco14-top: eco13-top
-	@$(STAGE) --name $(TOP)/6_eco14_pre --log $(TOP)/logs/6_eco14_pre.log \
-	    --inputs $(TOP)/6_eco13.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
-	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
-	    --outputs $(TOP)/6_eco14_pre.spef $(TOP_RUN) ECO_FROM=6_eco13 ECO_STAGE=6_eco14 ECO_PHASE=parasitics \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
-	@$(STAGE) --name $(TOP)/6_eco14 --log $(TOP)/logs/6_eco14.log \
-	    --inputs $(TOP)/6_eco13.odb $(TOP)/6_eco14_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(TOP_ECO14_STEPS) $(TOP_ECO14_FILES) \
-	    --outputs $(TOP)/6_eco14.odb $(TOP_RUN) ECO_FROM=6_eco13 ECO_STAGE=6_eco14 ECO_STEPS=$(TOP_ECO14_STEPS) \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	$(call top_eco_round,6_eco13,6_eco14,$(TOP_ECO14_STEPS),$(TOP_ECO14_FILES))
 
 # The top finishes its last ECO database, the last repair on extracted
 # parasitics.

@@ -163,7 +163,6 @@ project's own rows there carry the rest.
   The incremental global route in the round-14 step writes its congestion
   report to a file with a garbled name in the working folder (seen once,
   deleted).
-- The Makefile's ECO round targets repeat one pattern fourteen times.
 - CI passed in 60 minutes at the last landing (3,588 s) against its
   20-minute aim, most of it Verilator C++ files of the top bench that
   compile on one core each.
