@@ -609,7 +609,7 @@ The following items of this note are open.
 - The B top (run t16 B) is not signed off: slew over 110 ps on 498 pins at
   SS, setup -37.3 ps at SS on ``scan_in[14]`` into ``u_group3``, hold
   buffers 10.74% of its cell area, and flat timing -64 ps (setup) and
-  -3 ps (hold at FF). Its release run had not ended when this note was
-  last written (``runs/t16.rst``).
+  -3 ps (hold at FF). Its release run read SIGNOFF FAIL, 26 checks passed
+  (``runs/t16.rst``).
 - The delay from ``clk`` to ``clk_reg_out`` has not been reported by any run.
 - Capture mode has no SDC and has not been timed.

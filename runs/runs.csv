@@ -65,4 +65,4 @@ t15,agate_rdx,final,6.5,0.0,4.1,0,0,6704.7,44951,full sign-off run at 45bb8a6 on
 t16,agate_rdx,eco,6.7,0.0,8.6,0,0,6714.4,45114,fourteenth ECO round: 2 slow nets cut at their bend (BUFx6f) and 161 hold cells; route retried once after DRT-1231; 0 markers; sign-off groups: slew 0 pins over 150 ps (worst 148.5 ps) setup +6.7 ps hold +8.6 ps at FF; flat setup -23 ps (scan_in[7]) hold +3 ps FF
 t16,agate_rdx,final,6.7,0.0,8.6,0,0,6714.4,45114,release run of make signoff's parts from a clean checkout at d4f052e (signoff --release): SIGNOFF PASS 29 passed (lock n/a in the clone; lock-only runs pass); DRC LVS routing equiv clean; bench 15/15 gatesim 24/24 coverage 99.8/99.2% mutants 93.3/95.0%; IR 1.75/1.71%; power 192.8 mW (estimate)
 t16b,agate_rdx_b,eco,-49.6,,,0,0,,,B ECO trial with the thirteenth round's slow-net rule at 105/100 ps: 375 drivers resized 169 buffered; slew 318 pins over 110 ps at SS; but 20 clock buffers and 3.02% of cells moved (frozen clock_tree fails); hold buffers 10.68%; setup -49.6 ps; not kept
-t16,agate_rdx_b,final,-37.3,,1.7,0,0,,47461,B ECO on the fourteenth A round (partition's step): 2000 hold cells; moved 0.20%; clock cells 0/0/0; release run at b16ecb7 (not ended when recorded): frozen 10/10; slew 498 pins over 110 ps at SS; setup -37.3 ps (scan_in[14]); hold +1.7 ps FF; skew 95.0 ps insertion 554.4 ps; hold buffers 10.74%; flat setup -64 ps hold -3 ps FF
+t16,agate_rdx_b,final,-37.3,,1.7,0,0,,47461,B ECO on the fourteenth A round (partition's step): 2000 hold cells; moved 0.20%; clock cells 0/0/0; release run at b16ecb7: SIGNOFF FAIL 26 passed (slack goals electrical record); frozen 10/10; slew 498 pins over 110 ps at SS; setup -37.3 ps (scan_in[14]); hold +1.7 ps FF; skew 95.0 ps insertion 554.4 ps; hold buffers 10.74%; flat setup -64 ps hold -3 ps FF

@@ -17,6 +17,13 @@ agate_rdx,setup_slack_ns,0.006698
 agate_rdx,synth_cells,28783
 agate_rdx,timed_endpoints,42480
 agate_rdx,wire_length_um,520097
+agate_rdx_b,cell_area_um2,6861.35
+agate_rdx_b,core_area_um2,70241.5
+agate_rdx_b,die_area_um2,72550.1
+agate_rdx_b,hold_slack_ns,0.001712
+agate_rdx_b,period_ns,1
+agate_rdx_b,setup_slack_ns,-0.037264
+agate_rdx_b,wire_length_um,527242
 rdx_group,bench_cycles,8368
 rdx_group,bench_first_record_latency,8
 rdx_group,bench_group_records_per_kcycle,1000

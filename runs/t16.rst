@@ -212,10 +212,24 @@ only the B top's step and this record), once the B top had been built:
 
    SIGNOFF PASS rdx_group_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-The B top's run started at about 17:02. Of its checks that had reported
-when this was written: frozen 10 of 10, equivalence, LVS, placement, grid,
-crossings, parasitics, corners, clocks, SDC, constrained and exceptions
-passed;
+The B top's run started at about 17:02 and ended at about 19:00:
+
+.. code-block:: text
+
+   SIGNOFF FAIL agate_rdx_b (not signed off): 26 passed; failed: slack, electrical, goals, record; not applicable: lock, antenna, rebuilt, faults
+   FAIL  goals        6 of 7 items passed
+         fail setup_slack_func_SS_ns: -0.037264 (at least 0)
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for agate_rdx_b: run once with --record, and commit it
+
+Frozen 10 of 10, equivalence, LVS, routing, DRC (258 rules), placement,
+grid, crossings, parasitics, corners, clocks (clock-pin slew 46.7 ps, port
+skew 40.9 ps), SDC, constrained, exceptions, bench 15 of 15, coverage
+99.8 / 99.2%, gate-level 24 of 24, mutants 28 of 30 and 19 of 20, power
+193.0 mW (estimate) and IR 1.75% VDD and 1.71% VSS passed. The record had
+no row for the B top, so ``signoff run signoff/agate_rdx_b.toml --only
+slack,placement,routing --record --out build/signoff/t16b_rec`` wrote one
+afterwards, in the project's checkout. The items that failed:
 
 .. code-block:: text
 
@@ -249,8 +263,8 @@ layout-metrics-b``, in the clone at b16ecb7):
    clock_slew_func_SS_ps                   80.0      85.0 PASS
    partition B: moved 0.03%, hold buffers 8.27%, 4 chains, tree slew 55.9 ps PASS
 
-``make ir-sum-b`` reads the B top's IR report, which its run had not
-written yet, and was not run.
+``make ir-sum-b`` after the run: 2.149% VDD and 2.070% VSS with the
+partition's B run (limit 3%), PASS.
 
 Hand-off
 --------

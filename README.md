@@ -60,7 +60,7 @@ signed off.
 | `rdx_group`, A | **SIGNOFF PASS**, 28 passed (lock N/A in the clone) | g21, release run at d4f052e |
 | `rdx_group`, B | **SIGNOFF PASS**, 29 passed (lock N/A in the clone) | g24, release run at b16ecb7 |
 | `agate_rdx`, A | **SIGNOFF PASS**, 29 passed (lock N/A in the clone) | t16, release run at d4f052e |
-| `agate_rdx`, B | **not signed off**: its release run had not ended when this was written; of the checks that had, electrical (slew over 110 ps) and slack (setup -37.3 ps on a scan input path, and the output-setup pending row, under which nothing fails any more) failed, and frozen (10 of 10), equivalence, LVS, clocks and the others passed | t16 B, release run at b16ecb7 |
+| `agate_rdx`, B | **not signed off**: SIGNOFF FAIL, 26 passed; failed: electrical (slew over 110 ps, a pending row), slack and goals (setup -37.3 ps on a scan input path; and the output-setup pending row, under which nothing failed any more), record (`runs/signoff.csv` had no row for `agate_rdx_b`; recorded after the run) | t16 B, release run at b16ecb7 |
 
 The partition is signed off in both steppings and the top in stepping A.
 The A top's one own check that fails is flat timing, which reads a scan
@@ -90,25 +90,25 @@ is typical.
 | Flat setup and hold through both levels (own) | >= 0 ps | | | setup -23 ps at SS on `scan_in[7]` into `u_group1` (TNS -39 ps), hold +16 ps at SS and +3 ps at FF; shift met (t16; -2.3 ps in t14) | setup -64 ps at SS on `scan_in[7]` into `u_group1`, hold -3 ps at FF (`u_group3`'s port register to the merge); shift met (t16 B) |
 | Clock insertion from `clk`, SS (own) | 600 ps (700 `clk_reg`) | 227.5 to 272.6 ps inside (g16) | 272.9 ps (g24) | 551.2 ps, `clk_reg` 543.0 ps (t16) | 554.4 ps, `clk_reg` 542.5 ps (t16 B) |
 | Clock skew, SS (own) | 100 ps | 45.1 ps (g16) | 45.3 ps (g24) | 93.2 ps, TT 75.9, FF 67.2 (t16) | 95.0 ps, TT 76.4, FF 67.7 (t16 B) |
-| Clock-pin slew at TT (registers) | 60 ps | 30.3 ps (g21) | 30.3 ps (g24) | 46.3 ps, none of 9,198 pins over (t16) | met (t16 B, `clocks`) |
+| Clock-pin slew at TT (registers) | 60 ps | 30.3 ps (g21) | 30.3 ps (g24) | 46.3 ps, none of 9,198 pins over (t16) | 46.7 ps (t16 B) |
 | Clock slew at every tree pin, SS (own) | 85 ps | 55.9 ps (g16) | 55.9 ps (g24) | 80.0 ps, TT 65.2, FF 59.3 (t16) | 80.0 ps, TT 65.1, FF 59.6 (t16 B) |
-| Port register skew | 50 ps | 19.5 ps (g21) | 19.5 ps (g24) | 38.1 ps at SS (t16) | met (t16 B, `clocks`) |
+| Port register skew | 50 ps | 19.5 ps (g21) | 19.5 ps (g24) | 38.1 ps at SS (t16) | 40.9 ps at SS (t16 B) |
 | Hold buffers, share of cell area (own) | <= 10% | 7.19% (g21) | 8.27% (g24) | 9.20% (t16; 9.02% in t14) | 10.74% (t16 B; 10.91% in t14 B) |
 | Existing cells moved by B (own) | <= 3% | | 0.03% (g24) | | 0.20% (t16 B) |
 | Clock buffers added, moved or removed by B (own) | none | | 0, 0, 0 (g24) | | 0, 0, 0 (t16 B) |
 | Frozen logic, SRAMs, pins, grid, tree topology | unchanged | | 6 of 6 (g24) | | 10 of 10 (t16 B) |
 | Supply rails joined to their straps (own) | every rail | | | 0 of 3,666 short (t16) | the A grid |
-| Static IR drop (est.) | 1% + 2% = 3% | 0.40% VDD, 0.36% VSS (g21) | within 1% (g24) | 1.75% VDD, 1.71% VSS; 2.15% VDD and 2.07% VSS with the partition (t16) | not ended (t16 B) |
-| Power at TT on the workload (est.) | | 39.3 mW (g21) | 39.4 mW (g24) | 192.8 mW with the partitions (t16) | not ended (t16 B) |
-| DRC, LVS, routing | clean | clean (g21) | clean (g24) | clean, DRC 258 rules on the whole GDS (t16) | LVS clean (t16 B); routing and DRC not ended |
+| Static IR drop (est.) | 1% + 2% = 3% | 0.40% VDD, 0.36% VSS (g21) | within 1% (g24) | 1.75% VDD, 1.71% VSS; 2.15% VDD and 2.07% VSS with the partition (t16) | 1.75% VDD, 1.71% VSS; 2.15% and 2.07% with the partition (t16 B) |
+| Power at TT on the workload (est.) | | 39.3 mW (g21) | 39.4 mW (g24) | 192.8 mW with the partitions (t16) | 193.0 mW (t16 B) |
+| DRC, LVS, routing | clean | clean (g21) | clean (g24) | clean, DRC 258 rules on the whole GDS (t16) | clean, DRC 258 rules (t16 B) |
 | Equivalence of the final netlist to the RTL | proved | proved (g21) | proved (g24) | proved (t16) | proved (t16 B) |
 | Synthesized cells | 24,000 / 18,000 planned | 20,092 (g21) | 20,092 (g24) | 28,783 (t11) | 28,783 |
 | Cells after layout | | 23,967 (g21) | 24,761 (g24) | 45,114, 6,714.4 um2 (t16) | 47,461 (t16 B) |
-| Records, listing beats and columns per 1,000 cycles | 1000 | 1000 (g21) | 1000 (g24) | 1000, 1000 (t16) | not ended (t16 B) |
-| Bench runs passing (RTL) | all | 15 of 15 (g21) | 15 of 15 (g24) | 15 of 15 (t16) | not ended (t16 B) |
-| Gate-level runs (synthesized and final netlist) | all | 24 of 24 (g21) | 24 of 24 (g24) | 24 of 24 (t16) | not ended (t16 B) |
-| Coverage, lines and branches | 90% | pass (g21) | pass (g24) | 99.8 / 99.2% (t16) | not ended (t16 B) |
-| Mutants caught (all, control) | 85%, 70% | pass (g21) | pass (g24) | 28 of 30, 19 of 20 (t16) | not ended (t16 B) |
+| Records, listing beats and columns per 1,000 cycles | 1000 | 1000 (g21) | 1000 (g24) | 1000, 1000 (t16) | 1000, 1000 (t16 B) |
+| Bench runs passing (RTL) | all | 15 of 15 (g21) | 15 of 15 (g24) | 15 of 15 (t16) | 15 of 15 (t16 B) |
+| Gate-level runs (synthesized and final netlist) | all | 24 of 24 (g21) | 24 of 24 (g24) | 24 of 24 (t16) | 24 of 24 (t16 B) |
+| Coverage, lines and branches | 90% | pass (g21) | pass (g24) | 99.8 / 99.2% (t16) | 99.8 / 99.2% (t16 B) |
+| Mutants caught (all, control) | 85%, 70% | pass (g21) | pass (g24) | 28 of 30, 19 of 20 (t16) | 28 of 30, 19 of 20 (t16 B) |
 | Scan shift through every chain of the final netlist (own) | all | 4 chains, 4,585 flops (release 1.1) | 4 chains, 4,585 flops (release 1.1) | 20 chains, 27,534 flops (t16) | 20 chains, 27,534 flops (t16 B) |
 | Four-state reset simulation (own, `make xcheck`) | no X after reset | | | no X, 7 of 7 rows (t16) | |
 
@@ -146,7 +146,14 @@ project's own rows there carry the rest.
   `scan_in[14]` into `u_group3` (A: +6.7 ps), where the B ECO's hold cells
   for 10 ps of uncertainty sit on the scan input path. Hold buffers are
   10.74% of its cell area (A's 9.20% and 2,000 B hold cells).
-- The B top's release run (started at b16ecb7 after the partition's B run) had not ended when this was written; its bench, coverage, mutants, gate-level, routing, power, IR, DRC and record checks had not reported. `make ir-sum-b` needs its IR report and was not run. The B flat timing also misses hold by 3 ps at FF from `u_group3`'s port register to the merge, where the partition's views read the path met (hold inside a block reads a few ps worse flat than through its views).
+- The B top's release run at b16ecb7 read SIGNOFF FAIL: besides the misses
+  above, its record check had no row for `agate_rdx_b` in
+  `runs/signoff.csv` (written afterwards by a run with `--record`), and the
+  output-setup pending row had nothing failing under it (removed after the
+  run had started). The B flat timing also misses hold by 3 ps at FF from
+  `u_group3`'s port register to the merge, where the partition's views read
+  the path met (hold inside a block reads a few ps worse flat than through
+  its views).
 - The A top's layout was built stage by stage over several sessions in one
   cache folder, each stage rebuilt when its inputs' content changed; the
   release runs reuse those stages by content hash. The tree stage was put
