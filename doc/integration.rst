@@ -15,12 +15,13 @@ connects ``agate_rdx`` alone. The partitions lie inside its layout and its
 netlist hierarchy, and none of their pins is seen by the chip. The outline,
 pins, power grid and macro places in this note are read from the final DEF
 of run t11, and the ECO rounds of runs t12 to t16 kept them. The timing
-figures are those of run t16 after its fourteenth ECO round (release 1.1,
-commit b16ecb7; stepping B: run t16 B), except where another run is named:
+figures are those of run t16 after its fourteenth ECO round (stepping B: run
+t18 B), read again in release 1.2 (commit bee7606, run t19) to the last
+digit, except where another run is named:
 rounds 12 to 14 added buffers in the spine, the channel and the east column
 and changed no pin, outline, grid, macro or clock buffer. The hand-off views
-of ``make handoff`` follow the checkout: at release 1.1 they are built from
-run t16's layouts.
+of ``make handoff`` follow the checkout: at release 1.2 they are built from
+the layouts of run t19 (those of runs g21, g24, t16 and t18 B).
 
 1.1 Outline and layers
 ----------------------
@@ -258,7 +259,7 @@ registers, which share that path up to their leaves.
 The insertion delay and skew measured from the ``clk`` pin through both
 levels are given below. They were measured by ``make clock-report`` on the
 routed and extracted top of run t16 after its fourteenth ECO round (stepping
-A, release 1.1). The limits are 600 ps of insertion for ``clk`` (700 ps for ``clk_reg``)
+A, release 1.1), and read the same in release 1.2 (run t19). The limits are 600 ps of insertion for ``clk`` (700 ps for ``clk_reg``)
 and 100 ps of skew, at every corner.
 
 ======  ===================  ===============  ========================  =====================
@@ -463,7 +464,8 @@ sum of both levels                3%           2.15%           2.07%           t
 ================================  ===========  ==============  ==============  =====
 
 The top's figures come from the ``ir`` check of the A top's release run of
-release 1.1 (run t16; 1.75% and 1.71%, the same as runs t12 to t15) on the
+release 1.1 (run t16; 1.75% and 1.71%, the same as runs t12 to t15 and as
+release 1.2, run t19) on the
 grid of run t11, which every later ECO round keeps, and the sum from ``make
 ir-sum`` on that run and the partition's release run. The
 worst points are the partitions' supply pins. The ``VSS`` drop of 10.37%
@@ -586,9 +588,8 @@ Cell changes                                                      cells added or
 Hold buffers                     at most 10% of the cell area     at most 10% of the cell area
 Timing targets                   setup at SS, hold at SS, TT and  A's, met with the B SDCs
                                  FF
-State                            partition signed off (g21),      partition signed off (g24), top not
-                                 top signed off (t16)             signed off in a release run yet (t18 B: every
-                                                                  sign-off check met in the project checkout)
+State                            partition and top signed off     partition and top signed off in release
+                                 in release 1.2 (run t19)         1.2 (run t19)
 ===============================  ===============================  ================================================
 
 The B hand-off folders carry A's SDCs beside the B ones, because each B file
@@ -599,7 +600,7 @@ reads A's file of the same mode from its own folder.
 
 The following items of this note are open.
 
-- The A top is signed off at release 1.1 (run t16). Flat timing through
+- The A top is signed off at release 1.2 (run t19). Flat timing through
   both levels' netlists reads the path from ``scan_in[7]`` into ``u_group1``
   23 ps short at SS, which timing through the partition's views meets;
   inside the partition the chain's first scan input sits behind a hold
@@ -607,11 +608,10 @@ The following items of this note are open.
   scan pins of section 2 lie on the south edge, away from the spine-edge
   scan pins of the partitions whose chains they feed; a layout that moves
   them changes section 2.
-- The B top (run t18 B) meets every sign-off check in a sign-off run in the
-  project checkout: setup +19.1 ps at SS, hold +3.4 ps at FF, no pin over
-  110 ps (worst 104.4 ps at SS), hold buffers 9.06%, 0.99% of A's cells
-  moved and no clock cell changed. Its release run has not been made.
+- The B top is signed off at release 1.2 (run t19): setup +19.1 ps at SS,
+  hold +3.4 ps at FF, no pin over 110 ps (worst 104.4 ps at SS), hold
+  buffers 9.06%, 0.99% of A's cells moved and no clock cell changed.
   Flat timing reads the scan input path into ``u_group1`` 3.1 ps short at
-  SS and meets hold (``runs/t18.rst``).
+  SS and meets hold (``runs/t18.rst``, ``runs/t19.rst``).
 - The delay from ``clk`` to ``clk_reg_out`` has not been reported by any run.
 - Capture mode has no SDC and has not been timed.

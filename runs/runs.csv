@@ -69,3 +69,7 @@ t16,agate_rdx_b,final,-37.3,,1.7,0,0,,47461,B ECO on the fourteenth A round (par
 t17b,agate_rdx_b,final,5.6,0.0,3.4,0,0,6912.0,45776,B top in five rounds of stage_eco_b.tcl on the fourteenth A round (134 delay cells added, 35 sized up; slew 414+138+72+14+2 drivers resized, 374+95+44+12+3 nets buffered); moved 0.99%; clock cells 0/0/0; hold buffers 9.06%; sign-off run with --record in the project checkout: 28 passed, slack failed only on the stale setup row (removed, then slack 36 of 36), electrical open on 3 slew pins on scan input wires (worst 152.5 ps at SS); flat setup -26 ps (scan_in[7]) hold +3 ps FF; not a release run
 t18a,agate_rdx_b,final,0.2,0.0,3.4,0,0,,,B wire step trial: three slow scan-input nets routed in own guides on M5 to M7 and net32077 repeated with a BUFx12f LVT at its bend; no pin over 110 ps (worst 104.4 ps at SS); sign-off setup +0.2 ps on scan_in[7] (the repeater's delay); sign-off run stopped before drc and mutants; not kept
 t18b,agate_rdx_b,final,19.1,0.0,3.4,0,0,6912.4,45777,B wire step (stage_promote_b.tcl) after t17 B's five rounds: net13356 and net11903 moved up (3.96 to 2.08 and 3.40 to 1.90 kohm); net32077 repeated with a BUFx12f SLVT and its driver sized to the same cell; sign-off run with --record in the project checkout: 29 passed, electrical failed only on the stale slew row (removed; then electrical 13/13 and slack 36/36 pass); slew worst 104.4 ps at SS; hold buffers 9.06%; moved 0.99%; clock cells 0/0/0; flat setup -3.1 ps (scan_in[7]) hold +3 ps FF; not a release run
+t19,rdx_group,final,19.5,0.0,7.0,0,0,3730.7,23967,release 1.2: one make signoff from an empty build folder in a new clone (calls at 615dc1c and bee7606); layout of g21 rebuilt; release run at bee7606 SIGNOFF PASS 29 passed (lock 2 of 2); scan shift 4 chains 4585 flops; hold buffers 7.19%; tree slew 55.9 ps
+t19,rdx_group_b,final,22.5,0.0,8.9,0,0,3778.3,24761,release 1.2: layout of g24 rebuilt; release run at bee7606 SIGNOFF PASS 30 passed; check-group-b moved 0.03% clock cells 0/0/0 hold buffers 8.27%; scan shift 4 chains
+t19,agate_rdx,final,6.7,0.0,8.6,0,0,6714.4,45114,release 1.2: layout of t16 rebuilt (route 4215 s; ECO round 1 6650 s; rounds 2-14 738 to 2182 s); release run at bee7606 SIGNOFF PASS 30 passed; same figures as t16; flat setup -23 ps (pending) hold +3 ps FF; clock report skew 93.2 ps insertion 551.2 ps; hold buffers 9.20%; IR sum 2.15/2.07%; rails 0/3666 short; scan shift 20 chains 27534 flops; xcheck 7/7
+t19,agate_rdx_b,final,19.1,0.0,3.4,0,0,6912.4,45777,release 1.2: B rounds and wire step rebuilt on the release's A layout (same selection as t18 B); release run at bee7606 SIGNOFF PASS 31 passed; same figures as t18 B; slew worst 104.4 ps at SS; flat setup -3.1 ps (pending) hold +3 ps FF; check-top-b moved 0.99% clock cells 0/0/0 hold buffers 9.06%; clock report skew 91.8 ps insertion 555.4 ps; scan shift 20 chains

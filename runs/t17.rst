@@ -343,3 +343,7 @@ five rounds and old finish stage had then run at 615dc1c. The make was
 stopped at 14:43 during the B partition's sign-off run, the clone checked
 out at bee7606 (the B wire step), and the same command started again on
 the same folder.
+
+The run went on at bee7606 in the next session and ended there; its full
+record, with every stage's elapsed time and all four sign-off verdicts,
+is ``runs/t19.rst`` (run t19).

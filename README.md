@@ -26,72 +26,56 @@ and the review findings with the runs that cover them are in
 `doc/design_review.rst`. Run records are in `runs/`, with the table in
 `runs/runs.csv`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 of the engine is commit b16ecb7: the A top's layout of run t16
-(the fourteenth ECO round on run t15's layout), the partition's of runs g21
-(A) and g24 (B), and the B top of run t16 B (the partition's B step on t16's
-A layout). Its sign-off runs were made from a clean checkout (a `git clone`
-into a new folder, `build/` linked to the project's cache folder), with
-`SIGNOFF_FLAGS=--release`, so that each is its configuration's release run
-(`runs/t16.rst`):
+Release 1.2 of the engine is commit bee7606. Its release run (run t19,
+`runs/t19.rst`) is `make signoff` from a new clone, with `build/` linked to a cache folder that
+started empty and that nothing else wrote:
 
-    make -j2 signoff-group signoff-top THREADS=8 THREADS_TOP=10 SIGNOFF_JOBS=4 SIGNOFF_JOBS_TOP=7 SIGNOFF_FLAGS=--release      # at d4f052e
-    make -j2 signoff-group-b signoff-top-b THREADS=8 THREADS_TOP=10 SIGNOFF_JOBS=4 SIGNOFF_JOBS_TOP=7 SIGNOFF_FLAGS=--release  # at b16ecb7
+    make -j2 THREADS=8 THREADS_TOP=10 SIGNOFF_JOBS=4 SIGNOFF_JOBS_TOP=5 SIGNOFF_FLAGS=--release signoff
 
-followed by the project checks that `make signoff` runs after them. These
-are `make signoff`'s parts in two calls, not one `make signoff`: the B top
-had to be built again while the A runs went on (a trial B step broke the
-freeze, and the rebuild waited for memory; `runs/t16.rst`). The commits
-between d4f052e and b16ecb7 change only the B top's step and the records,
-none of A's inputs. Every stage was kept by content hash except the B
-top's ECO, finish and views, built in the main checkout at f1474ef. In the
-clone the lock check had nothing to compare (N/A); `signoff run --only
-lock` on each of the four configurations in the project's checkout at
-d4f052e passed.
+From the empty folder it rebuilt both partitions, the A top through its
+fourteen ECO rounds, the B partition's step, the B top's five rounds and
+its wire step, then made the four levels' sign-off runs (`--release`, the
+lock compared in each) and the project checks of both steppings. That takes
+longer than a working session (the A top's detailed route and first ECO
+round alone take three hours), so the same command was started four times
+on the same folder, each call resuming from the stages already built, kept
+by content hash; no stage was built anywhere else or copied in. The first
+two calls ran at 615dc1c; the commits after it add only the B top's wire
+step and records, none of A's or the B rounds' inputs, and every verdict
+below was made at bee7606. `runs/t19.rst` gives each stage's elapsed time
+and the call and session it ran in.
 
-Release 1.0 was commit 675876c (run t14; `runs/t14.rst`), whose top was not
-signed off.
+Release 1.1 was commit b16ecb7 (runs g21, g24, t16 and t16 B;
+`runs/t16.rst`), whose B top was not signed off; release 1.0 was commit
+675876c (run t14), whose top was not signed off.
 
 ## Status
 
-| Level and stepping | Release 1.1 sign-off | Run, commit |
+| Level and stepping | Release 1.2 sign-off | Run, commit |
 |---|---|---|
-| `rdx_group`, A | **SIGNOFF PASS**, 28 passed (lock N/A in the clone) | g21, release run at d4f052e |
-| `rdx_group`, B | **SIGNOFF PASS**, 29 passed (lock N/A in the clone) | g24, release run at b16ecb7 |
-| `agate_rdx`, A | **SIGNOFF PASS**, 29 passed (lock N/A in the clone) | t16, release run at d4f052e |
-| `agate_rdx`, B | **not signed off**: SIGNOFF FAIL, 26 passed; failed: electrical (slew over 110 ps, a pending row), slack and goals (setup -37.3 ps on a scan input path; and the output-setup pending row, under which nothing failed any more), record (`runs/signoff.csv` had no row for `agate_rdx_b`; recorded after the run) | t16 B, release run at b16ecb7 |
+| `rdx_group`, A | **SIGNOFF PASS**, 29 passed | t19, release run at bee7606 (layout of g21) |
+| `rdx_group`, B | **SIGNOFF PASS**, 30 passed | t19, release run at bee7606 (layout of g24) |
+| `agate_rdx`, A | **SIGNOFF PASS**, 30 passed | t19, release run at bee7606 (layout of t16) |
+| `agate_rdx`, B | **SIGNOFF PASS**, 31 passed | t19, release run at bee7606 (layout of t18 B) |
 
-The partition is signed off in both steppings and the top in stepping A.
-The A top's one own check that fails is flat timing, which reads a scan
-input path into `u_group1` 23 ps short at SS, a path that timing through
-the partition's views meets (its worst setup there is +6.7 ps); it stands
-in `signoff/pending` with four attempts.
+Both levels are signed off in both steppings. The partitions' and the A
+top's figures are release 1.1's to the last digit, and the B top's are run
+t18 B's (made in the project checkout), although the top's databases from
+A's thirteenth ECO round on differ in bytes from the main build's
+(`runs/t17.rst`, `runs/t19.rst`).
 
-The B top has since been rebuilt on the same A layout by five rounds of a
-stage of its own (run t17 B, `runs/t17.rst`) and a sixth step that moves
-the slowest remaining wires up to M5 to M7 or repeats them (run t18 B,
-`runs/t18.rst`). Its sign-off run with `--record` in the project checkout
-(not a release run) read SIGNOFF FAIL with 29 passed, and its only failure
-was the pending slew row with nothing failing under it: no pin reads over
-110 ps at any corner (worst 104.4 ps at SS). With that row removed,
-`--only electrical,slack` read both PASS (setup +19.1 ps, hold +3.4 ps).
-Setup, hold at every corner, the hold-buffer share (9.06%), moves (0.99%)
-and the frozen clock tree meet. Flat timing of B reads the scan input path
-into `u_group1` 3.1 ps short (-26 ps in t17 B), under A's cause (a pending
-row).
-
-Release 1.2 is `make signoff` with `SIGNOFF_FLAGS=--release` from a new
-clone with an empty build folder. It was started at 615dc1c and rebuilds
-every level from nothing, which takes longer than a working session; by
-the end of the session that added the B wire step it had rebuilt and
-signed off both partitions again and had routed the A top and run its
-first six ECO rounds, each database byte-identical to the main build's
-(`runs/t17.rst`). The wire step changes only B's
-files (`mk/stepping_b.mk` and the new B stage), none of A's inputs, so the
-release continues at the commit that carries it, where every stage done so
-far is kept by content hash. Its figures will replace release 1.1's in
-this section when it has run to the end.
+After the four runs the same `make signoff` ran the project checks of
+both steppings on those layouts and reports: scan shift through every
+chain, clock report, layout metrics, IR sum, rail joints, IR map and the
+four-state reset simulation for A, and the freeze checks, scan shift,
+clock report, layout metrics and IR sum for B. All pass except flat timing
+in each stepping, which reads the scan input path from `scan_in[7]` into
+`u_group1` short at SS (A -23 ps, B -3.1 ps; hold and shift met). Those two
+misses stand in `signoff/pending` with their cause, so `make signoff`
+exits non-zero on them alone. `make handoff` on the release folder wrote
+the four hand-off folders (`runs/t19.rst`).
 
 ## Targets and results
 
@@ -107,41 +91,41 @@ is typical.
 
 | Target | Limit | rdx_group A | rdx_group B | agate_rdx A | agate_rdx B |
 |---|---|---|---|---|---|
-| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +19.5 ps (g21) | +22.5 ps (g24) | +6.7 ps (t16; +35.2 ps in t14) | +19.1 ps on `scan_in[7]` into `u_group1` (t18 B; +5.6 ps in t17 B; -37.3 ps in t16 B) |
-| Hold WNS at SS, TT and FF (A 5 ps, B 10 ps uncertainty) | >= 0 ps | +7.0 ps at FF, +13.2 TT, +19.2 SS (g21) | +8.9 ps at FF, +13.4 TT, +19.0 SS (g24) | +8.6 ps at FF, +12.0 TT, +16.1 SS (t16) | +3.4 ps at FF, +6.7 TT, +11.6 SS (t18 B) |
-| Max transition, all nets | 150 ps (B 110 ps) | met (g21) | met at 110 ps (g24) | met: worst 148.5 ps at SS, 145.0 TT, 143.7 FF (t16; 61 pins over in t14) | met: worst 104.4 ps at SS, 101.5 TT, 103.5 FF (t18 B; 3 pins over in t17 B, 498 at SS in t16 B) |
-| Flat setup and hold through both levels (own) | >= 0 ps | | | setup -23 ps at SS on `scan_in[7]` into `u_group1` (TNS -39 ps), hold +16 ps at SS and +3 ps at FF; shift met (t16; -2.3 ps in t14) | setup -3.1 ps at SS on `scan_in[7]` into `u_group1` (TNS -3 ps), hold +3 ps at FF and +12 ps at SS; shift met (t18 B; -26 ps in t17 B) |
-| Clock insertion from `clk`, SS (own) | 600 ps (700 `clk_reg`) | 227.5 to 272.6 ps inside (g16) | 272.9 ps (g24) | 551.2 ps, `clk_reg` 543.0 ps (t16) | 555.4 ps, `clk_reg` 540.7 ps (t18 B) |
-| Clock skew, SS (own) | 100 ps | 45.1 ps (g16) | 45.3 ps (g24) | 93.2 ps, TT 75.9, FF 67.2 (t16) | 91.8 ps, TT 73.9, FF 66.7 (t18 B) |
-| Clock-pin slew at TT (registers) | 60 ps | 30.3 ps (g21) | 30.3 ps (g24) | 46.3 ps, none of 9,198 pins over (t16) | 48.0 ps (t17 B) |
-| Clock slew at every tree pin, SS (own) | 85 ps | 55.9 ps (g16) | 55.9 ps (g24) | 80.0 ps, TT 65.2, FF 59.3 (t16) | 80.0 ps, TT 65.1, FF 59.3 (t18 B) |
-| Port register skew | 50 ps | 19.5 ps (g21) | 19.5 ps (g24) | 38.1 ps at SS (t16) | 31.6 ps at SS (t18 B) |
-| Hold buffers, share of cell area (own) | <= 10% | 7.19% (g21) | 8.27% (g24) | 9.20% (t16; 9.02% in t14) | 9.06% (t18 B: the rounds of t17 B added 134 delay cells and sized up 35; 10.74% in t16 B) |
-| Existing cells moved by B (own) | <= 3% | | 0.03% (g24) | | 0.99% (t18 B) |
-| Clock buffers added, moved or removed by B (own) | none | | 0, 0, 0 (g24) | | 0, 0, 0 (t18 B) |
-| Frozen logic, SRAMs, pins, grid, tree topology | unchanged | | 6 of 6 (g24) | | 10 of 10 (t18 B) |
-| Supply rails joined to their straps (own) | every rail | | | 0 of 3,666 short (t16) | the A grid |
-| Static IR drop (est.) | 1% + 2% = 3% | 0.40% VDD, 0.36% VSS (g21) | within 1% (g24) | 1.75% VDD, 1.71% VSS; 2.15% VDD and 2.07% VSS with the partition (t16) | 1.75% VDD, 1.71% VSS; 2.15% VDD and 2.07% VSS with the partition (t18 B) |
-| Power at TT on the workload (est.) | | 39.3 mW (g21) | 39.4 mW (g24) | 192.8 mW with the partitions (t16) | 193.0 mW (t18 B) |
-| DRC, LVS, routing | clean | clean (g21) | clean (g24) | clean, DRC 258 rules on the whole GDS (t16) | clean (t18 B) |
-| Equivalence of the final netlist to the RTL | proved | proved (g21) | proved (g24) | proved (t16) | proved (t18 B) |
-| Synthesized cells | 24,000 / 18,000 planned | 20,092 (g21) | 20,092 (g24) | 28,783 (t11) | 28,783 |
-| Cells after layout | | 23,967 (g21) | 24,761 (g24) | 45,114, 6,714.4 um2 (t16) | 45,777 placed, 6,912.4 um2 (t18 B: 663 added, 675 resized against A) |
-| Records, listing beats and columns per 1,000 cycles | 1000 | 1000 (g21) | 1000 (g24) | 1000, 1000 (t16) | 1000, 1000 (t18 B) |
-| Bench runs passing (RTL) | all | 15 of 15 (g21) | 15 of 15 (g24) | 15 of 15 (t16) | 15 of 15 (t18 B) |
-| Gate-level runs (synthesized and final netlist) | all | 24 of 24 (g21) | 24 of 24 (g24) | 24 of 24 (t16) | 24 of 24 (t18 B) |
-| Coverage, lines and branches | 90% | pass (g21) | pass (g24) | 99.8 / 99.2% (t16) | pass (t18 B; 99.8 / 99.2% in t17 B) |
-| Mutants caught (all, control) | 85%, 70% | pass (g21) | pass (g24) | 28 of 30, 19 of 20 (t16) | pass (t18 B; 28 of 30, 19 of 20 in t17 B) |
-| Scan shift through every chain of the final netlist (own) | all | 4 chains, 4,585 flops (release 1.1) | 4 chains, 4,585 flops (release 1.1) | 20 chains, 27,534 flops (t16) | 20 chains, 27,534 flops (t18 B) |
-| Four-state reset simulation (own, `make xcheck`) | no X after reset | | | no X, 7 of 7 rows (t16) | |
+| Setup WNS at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +19.5 ps (t19) | +22.5 ps (t19) | +6.7 ps (t19; +35.2 ps in t14) | +19.1 ps on `scan_in[7]` into `u_group1` (t19; +5.6 ps in t17 B; -37.3 ps in t16 B) |
+| Hold WNS at SS, TT and FF (A 5 ps, B 10 ps uncertainty) | >= 0 ps | +7.0 ps at FF, +13.2 TT, +19.2 SS (t19) | +8.9 ps at FF, +13.4 TT, +19.0 SS (t19) | +8.6 ps at FF, +12.0 TT, +16.1 SS (t19) | +3.4 ps at FF, +6.7 TT, +11.6 SS (t19) |
+| Max transition, all nets | 150 ps (B 110 ps) | met: worst 137.5 ps at SS (t19) | met: worst 109.8 ps at SS (t19) | met: worst 148.5 ps at SS, 145.0 TT, 143.7 FF (t19; 61 pins over in t14) | met: worst 104.4 ps at SS, 101.5 TT, 103.5 FF (t19; 3 pins over in t17 B, 498 at SS in t16 B) |
+| Flat setup and hold through both levels (own) | >= 0 ps | | | setup -23 ps at SS on `scan_in[7]` into `u_group1` (TNS -39 ps), hold +16 ps at SS and +3 ps at FF; shift met (t19; -2.3 ps in t14) | setup -3.1 ps at SS on `scan_in[7]` into `u_group1` (TNS -3 ps), hold +3 ps at FF and +12 ps at SS; shift met (t19; -26 ps in t17 B) |
+| Clock insertion from `clk`, SS (own) | 600 ps (700 `clk_reg`) | 227.5 to 272.6 ps inside (g16) | 272.9 ps (g24) | 551.2 ps, `clk_reg` 543.0 ps (t19) | 555.4 ps, `clk_reg` 540.7 ps (t19) |
+| Clock skew, SS (own) | 100 ps | 45.1 ps (g16) | 45.3 ps (g24) | 93.2 ps, TT 75.9, FF 67.2 (t19) | 91.8 ps, TT 73.9, FF 66.7 (t19) |
+| Clock-pin slew at TT (registers) | 60 ps | 30.3 ps (t19) | 30.3 ps (t19) | 46.3 ps, none of 9,198 pins over (t19) | 48.0 ps (t19) |
+| Clock slew at every tree pin, SS (own) | 85 ps | 55.9 ps (t19) | 55.9 ps (t19) | 80.0 ps, TT 65.2, FF 59.3 (t19) | 80.0 ps, TT 65.1, FF 59.3 (t19) |
+| Port register skew | 50 ps | 19.5 ps (t19) | 19.5 ps (t19) | 38.4 ps at SS (t19) | 31.6 ps at SS (t19) |
+| Hold buffers, share of cell area (own) | <= 10% | 7.19% (t19) | 8.27% (t19) | 9.20% (t19; 9.02% in t14) | 9.06% (t19; the rounds of t17 B added 134 delay cells and sized up 35; 10.74% in t16 B) |
+| Existing cells moved by B (own) | <= 3% | | 0.03% (t19) | | 0.99% (t19) |
+| Clock buffers added, moved or removed by B (own) | none | | 0, 0, 0 (t19) | | 0, 0, 0 (t19) |
+| Frozen logic, SRAMs, pins, grid, tree topology | unchanged | | 6 of 6 (t19) | | 10 of 10 (t19) |
+| Supply rails joined to their straps (own) | every rail | | | 0 of 3,666 short (t19) | the A grid |
+| Static IR drop (est.) | 1% + 2% = 3% | 0.40% VDD, 0.36% VSS (g21) | 0.40% (t19) | 1.75% VDD, 1.71% VSS; 2.15% VDD and 2.07% VSS with the partition (t19) | 1.75% VDD, 1.71% VSS; 2.15% VDD and 2.07% VSS with the partition (t19) |
+| Power at TT on the workload (est.) | | 39.3 mW (t19) | 39.4 mW (t19) | 192.8 mW with the partitions (t19) | 193.0 mW (t19) |
+| DRC, LVS, routing | clean | clean (t19) | clean (t19) | clean, DRC 258 rules on the whole GDS (t19) | clean (t19) |
+| Equivalence of the final netlist to the RTL | proved | proved (t19) | proved (t19) | proved (t19) | proved (t19) |
+| Synthesized cells | 24,000 / 18,000 planned | 20,092 (t19) | 20,092 (t19) | 28,783 (t19) | 28,783 (t19) |
+| Cells after layout | | 23,967, 3,730.7 um2 (t19) | 24,761, 3,778.3 um2 (t19) | 45,114, 6,714.4 um2 (t19) | 45,777 placed, 6,912.4 um2 (t19; t18 B: 663 added, 675 resized against A) |
+| Records, listing beats and columns per 1,000 cycles | 1000 | 1000 (t19) | 1000 (t19) | 1000, 1000 (t19) | 1000, 1000 (t19) |
+| Bench runs passing (RTL) | all | 15 of 15 (t19) | 15 of 15 (t19) | 15 of 15 (t19) | 15 of 15 (t19) |
+| Gate-level runs (synthesized and final netlist) | all | 24 of 24 (t19) | 24 of 24 (t19) | 24 of 24 (t19) | 24 of 24 (t19) |
+| Coverage, lines and branches | 90% | 100 / 99.2% (t19) | 100 / 99.2% (t19) | 99.8 / 99.2% (t19) | 99.8 / 99.2% (t19) |
+| Mutants caught (all, control) | 85%, 70% | 100%, 100% (t19) | 100%, 100% (t19) | 28 of 30, 19 of 20 (t19) | 28 of 30, 19 of 20 (t19) |
+| Scan shift through every chain of the final netlist (own) | all | 4 chains, 4,585 flops (t19) | 4 chains, 4,585 flops (t19) | 20 chains, 27,534 flops (t19) | 20 chains, 27,534 flops (t19) |
+| Four-state reset simulation (own, `make xcheck`) | no X after reset | | | no X, 7 of 7 rows (t19) | |
 
-The partition's figures are from its release runs of release 1.1 where no
-run is named (the layouts of g16/g21 and g24, unchanged since). Run t16's
-A figures are from the A top's release run at d4f052e and the project
-checks on it. Run t18 B's figures are from the B top's sign-off run with
-`--record` in the project checkout (not a release run) and the B checks on
-its layout and extraction (`runs/t18.rst`); rows that name t17 B were not
-read again in t18 B, whose wire step changed no clock cell and no RTL.
+Figures marked t19 come from release 1.2's sign-off runs at bee7606 (their
+`report.json`) and from the project checks that the same `make signoff`
+ran on those layouts and reports (`runs/t19.rst`). The layouts are those of
+runs g21 (partition A; its tree figures were first read in g16), g24
+(partition B), t16 (the A top after its fourteenth ECO round) and t18 B (the
+B top's five rounds and wire step), rebuilt in the release folder. Rows that
+name an older run were not read again in t19.
 
 ## Open items
 
@@ -149,8 +133,8 @@ The following is open or known to be weak. Each sign-off miss stands in
 `signoff/pending` with its figure from the last run that measured it; the
 project's own rows there carry the rest.
 
-- Flat timing of the A top: setup -23 ps at SS on run t16 (`scan_in[7]` into
-  `u_group1`), a path that timing through the partition's views meets. Inside the
+- Flat timing of the A top: setup -23 ps at SS in release 1.2 (run t19, the
+  same as t16; `scan_in[7]` into `u_group1`), a path that timing through the partition's views meets. Inside the
   partition the chain's first scan input sits behind an HB4xp67 hold cell
   whose delay grows with the slew of the top's wire (146 to 189 ps at SS
   flat), which the partition's views, written with a sharp edge, do not
@@ -161,9 +145,9 @@ project's own rows there carry the rest.
   28 ps. The cure lies in the partition (no delay cell first on a scan
   input that the top feeds from far away) or in views written with the
   top's slew at those pins; both need the partition and the top rebuilt.
-- Flat timing of the B top (run t18 B) reads the same scan input path into
-  `u_group1` 3.1 ps short at SS (-26 ps in t17 B), a pending row under
-  A's cause. The B wire step repeated that scan wire, which took 23 ps
+- Flat timing of the B top reads the same scan input path into `u_group1`
+  3.1 ps short at SS in release 1.2 (run t19, the same as t18 B; -26 ps in
+  t17 B), a pending row under A's cause. The B wire step repeated that scan wire, which took 23 ps
   off the flat miss; timing through the views reads the path at +19.1 ps.
 - The B wire step routes its nets in guides that it writes itself, because
   the global router, asked for a changed net in an ECO, put long nets on M2
@@ -171,26 +155,41 @@ project's own rows there carry the rest.
   than M7 for the vertical runs. The step is built for two-pin nets and
   leaves any other net listed, and it stops when a net would cross a block
   whichever way its L is turned.
-- Release 1.2 (`make signoff` from an empty build folder) has been
-  started and has not run to the end; until it has, the B top's figures
-  above come from a sign-off run in the project checkout, not from a
-  release run, and the B top is not signed off.
-- The A top's layout was built stage by stage over several sessions in one
-  cache folder, each stage rebuilt when its inputs' content changed; the
-  release runs reuse those stages by content hash. The tree stage was put
+- Release 1.2 was one command on one folder, but it ran in four calls
+  over three sessions and at two commits: the A stages, the B partition and
+  the B top's five rounds were built at 615dc1c, and the B wire step, B's
+  final stage and views and all four levels' sign-off runs at bee7606, where every
+  earlier stage read "inputs unchanged, kept". The commits between them
+  change only the B wire step's files and records. No release has yet been
+  built from an empty folder at one commit without a stop.
+- `make signoff` runs each partition's sign-off run twice (about 20
+  minutes in all): `signoff-layouts` runs it, and `signoff-top` and
+  `signoff-top-b`, called as make calls of their own, depend on it again.
+  Sign-off runs are not kept by hash, so a resumed call runs them again
+  too.
+- The A top's rounds from the thirteenth on differ in bytes from one build
+  to the next: the routine DRT-1231 retry in `flow/lib/stage_eco.tcl`
+  sorts the nets whose wires it destroys by their object handles, which
+  are memory addresses. The release's figures came out equal to the main
+  build's to the last digit. The stage keeps its content, since A's
+  release stages read it.
+- The A top's layout was first built stage by stage over several sessions in one
+  cache folder, each stage rebuilt when its inputs' content changed; release
+  1.2 rebuilt every stage from an empty folder. The tree stage was put
   back to its t12 form so that the layout stands; its fix for the tile
   SRAMs' clock (skip gated leaves) waits for the next rebuild, and the
   second ECO round's step stands in for it.
-- During the A release run its coverage compile was held twice with
+- During release 1.1's A run its coverage compile was held twice with
   SIGSTOP (50 minutes in all) while the B top's ECO route ran beside it,
   and the kernel killed one B ECO for memory (`runs/t16.rst`); the checks
   that ran read PASS.
 - Each ECO round's own hold repair, timed with SS and FF loaded together,
   adds 130 to 160 hold cells that sign-off, one corner a session, does not
   ask for; the routine DRT-1231 retry adds about 20 minutes to each round.
-  The incremental global route in the round-14 step writes its congestion
-  report to a file with a garbled name in the working folder (seen once,
-  deleted).
+  An incremental global route in the ECO steps writes its
+  congestion report to a file with a garbled name in the working folder:
+  seen once in the project checkout and three times in release 1.2's clone
+  (left there, untracked).
 - Two of the top's mutants cannot be caught at the top: the reset value of
   the router's last grant is overwritten before it selects anything
   (specification, section 2), and the stuck end-code test in `u_group2`'s
