@@ -405,25 +405,31 @@ signoff-top: final-top views-top signoff-group
 	echo "signoff-top: sign-off run ended $$(date -u '+%F %T') UTC, exit $$(cat build/signoff/agate_rdx.status)"
 
 # Memory sets the order. A top's sign-off run compiles the top bench three
-# times at once, about 18 GB for the coverage build alone, and an ECO
-# round's detailed route takes about 20 GB, on a 47 GB machine. So every
-# layout is built first, with the partitions' runs beside the tops' flows,
-# and the two tops' runs follow one after the other. The project checks
-# come last, and every part runs even when an earlier one fails.
+# times at once, about 18 GB for the coverage build alone, and a detailed
+# route takes about 20 GB, on a 47 GB machine. So every layout is built
+# first, with the partitions' runs beside the tops' flows, and the two tops'
+# runs follow one after the other. Each level's run is made once: the tops'
+# calls mark the partitions' runs as made (-o). The project checks of the
+# two steppings then run side by side, each lane in its own log.
 signoff:
 	@$(MAKE) --no-print-directory signoff-layouts
-	@$(MAKE) --no-print-directory signoff-top
-	@$(MAKE) --no-print-directory signoff-top-b
+	@$(MAKE) --no-print-directory -o signoff-group signoff-top
+	@$(MAKE) --no-print-directory -o signoff-group-b signoff-top-b
+	@mkdir -p build/checks
 	@status=0; \
 	for level in rdx_group agate_rdx; do \
 	  [ "$$(cat build/signoff/$$level.status)" = 0 ] || { echo "signoff: $$level exited $$(cat build/signoff/$$level.status)"; status=1; }; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	echo "signoff: stepping B"; \
-	$(MAKE) --no-print-directory signoff-b-checks || { echo "signoff: stepping B failed"; status=1; }; \
+	( lane=0; for check in $(SIGNOFF_CHECKS); do \
+	    echo "signoff: $$check started $$(date -u '+%T') UTC"; \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; lane=1; }; \
+	  done; exit $$lane ) > build/checks/signoff_a.log 2>&1 & lane_a=$$!; \
+	( $(MAKE) --no-print-directory signoff-b-checks || { echo "signoff: stepping B failed"; exit 1; } ) \
+	  > build/checks/signoff_b.log 2>&1 & lane_b=$$!; \
+	wait $$lane_a || status=1; \
+	wait $$lane_b || status=1; \
+	echo "signoff: project checks, stepping A"; cat build/checks/signoff_a.log; \
+	echo "signoff: project checks, stepping B"; cat build/checks/signoff_b.log; \
 	exit $$status
 
 signoff-layouts: views-top views-top-b signoff-group signoff-group-b

@@ -588,8 +588,9 @@ Cell changes                                                      cells added or
 Hold buffers                     at most 10% of the cell area     at most 10% of the cell area
 Timing targets                   setup at SS, hold at SS, TT and  A's, met with the B SDCs
                                  FF
-State                            partition and top signed off     partition and top signed off in release
-                                 in release 1.2 (run t19)         1.2 (run t19)
+State                            SIGNOFF PASS at both levels in   SIGNOFF PASS at both levels in release 1.2
+                                 release 1.2 (run t19), not       (run t19), not signed off: flat timing misses
+                                 signed off: flat timing misses
 ===============================  ===============================  ================================================
 
 The B hand-off folders carry A's SDCs beside the B ones, because each B file
@@ -600,7 +601,8 @@ reads A's file of the same mode from its own folder.
 
 The following items of this note are open.
 
-- The A top is signed off at release 1.2 (run t19). Flat timing through
+- Release 1.2 is not signed off. The A top reads SIGNOFF PASS at release
+  1.2 (run t19), but flat timing through
   both levels' netlists reads the path from ``scan_in[7]`` into ``u_group1``
   23 ps short at SS, which timing through the partition's views meets;
   inside the partition the chain's first scan input sits behind a hold
@@ -608,7 +610,7 @@ The following items of this note are open.
   scan pins of section 2 lie on the south edge, away from the spine-edge
   scan pins of the partitions whose chains they feed; a layout that moves
   them changes section 2.
-- The B top is signed off at release 1.2 (run t19): setup +19.1 ps at SS,
+- The B top reads SIGNOFF PASS at release 1.2 (run t19): setup +19.1 ps at SS,
   hold +3.4 ps at FF, no pin over 110 ps (worst 104.4 ps at SS), hold
   buffers 9.06%, 0.99% of A's cells moved and no clock cell changed.
   Flat timing reads the scan input path into ``u_group1`` 3.1 ps short at

@@ -38,8 +38,10 @@ gds  = "build/rdx_group/6_final.gds"
 lib  = { slow = "build/rdx_group/abstract/rdx_group_SS.lib", typical = "build/rdx_group/abstract/rdx_group_TT.lib", fast = "build/rdx_group/abstract/rdx_group_FF.lib" }
 
 # ================================================================ port budgets
-# Scan pins have no function in func mode. They keep half a core period so
-# that the paths to and from the partitions' chains stay timed.
+# Scan ports have a function only in shift mode. In func the SDC holds
+# scan_en and test_mode at 0 and makes setup from scan_in and to scan_out
+# false (make scan-proof); these budgets are the SDC's, and only their
+# minimum, for hold, binds a path.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
 modes     = ["func"]

@@ -96,9 +96,18 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # ---------------------------------------------------------------- test
-# Scan pins carry no function in this mode. Half a core period keeps them
-# timed.
+# Scan ports have a function only in shift mode (Agate-RDX interface,
+# section 2). scan_en and test_mode are constants here.
 set_input_delay  {*}$core_clock -max 500 [get_ports {scan_en test_mode scan_in*}]
 set_input_delay  {*}$core_clock -min 0   [get_ports {scan_en test_mode scan_in*}]
 set_output_delay {*}$core_clock -max 500 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
+
+# A scan_in bit reaches only the SI pins of scan flops, which capture it
+# only while scan_en is 1, yet the SDFH setup arc on SI ignores SE. Setup
+# from scan_in is false with scan_en at 0 (make scan-proof shows the cones
+# on the final netlists); its hold check stays.
+set_false_path -setup -from [get_ports scan_in*]
+# scan_out shows the last flop of a chain, whose value is unspecified
+# outside shift mode; its hold check stays.
+set_false_path -setup -to [get_ports scan_out*]

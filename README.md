@@ -28,24 +28,35 @@ and the review findings with the runs that cover them are in
 
 ## Release 1.2
 
-Release 1.2 of the engine is commit bee7606. Its release run (run t19,
-`runs/t19.rst`) is `make signoff` from a new clone, with `build/` linked to a cache folder that
-started empty and that nothing else wrote:
+The current release of the engine is 1.2, commit bee7606. It is not
+signed off: the four sign-off runs read SIGNOFF PASS, but the project's
+flat timing check misses setup in both steppings (below), and the design
+counts as signed off only when one `make signoff` passes at every level
+and in every project check. Its release run (run t19, `runs/t19.rst`) is
+`make signoff` from a new clone at bee7606, with `build/` linked to a
+cache folder that starts empty and that nothing else writes:
 
     make -j2 THREADS=8 THREADS_TOP=10 SIGNOFF_JOBS=4 SIGNOFF_JOBS_TOP=5 SIGNOFF_FLAGS=--release signoff
 
-From the empty folder it rebuilt both partitions, the A top through its
+From the empty folder it rebuilds both partitions, the A top through its
 fourteen ECO rounds, the B partition's step, the B top's five rounds and
-its wire step, then made the four levels' sign-off runs (`--release`, the
+its wire step, then makes the four levels' sign-off runs (`--release`, the
 lock compared in each) and the project checks of both steppings. That takes
-longer than a working session (the A top's detailed route and first ECO
-round alone take three hours), so the same command was started four times
-on the same folder, each call resuming from the stages already built, kept
-by content hash; no stage was built anywhere else or copied in. The first
-two calls ran at 615dc1c; the commits after it add only the B top's wire
-step and records, none of A's or the B rounds' inputs, and every verdict
-below was made at bee7606. `runs/t19.rst` gives each stage's elapsed time
-and the call and session it ran in.
+11 to 13 hours, longer than a working session, so in run t19 the same
+command was started four times on the same folder, each call resuming from
+the stages already built, kept by content hash; no stage was built anywhere
+else or copied in. The first two calls ran at 615dc1c; the commits after it
+add only the B top's wire step and records, none of A's or the B rounds'
+inputs, and every verdict below was made at bee7606. `runs/t19.rst` gives
+each stage's elapsed time and the call and session it ran in. A rebuild
+reproduces the release's figures; the top's databases from A's thirteenth
+ECO round on are not reproduced byte for byte, because that round's router
+retry orders nets by object handle (`runs/t17.rst`).
+
+The commits after bee7606 hold the work towards release 2.0, which main's
+`make signoff` builds: the A top rebuilt so that its own stages close it,
+the func-mode scan paths constrained for what they are, and B redone on the
+new A.
 
 Release 1.1 was commit b16ecb7 (runs g21, g24, t16 and t16 B;
 `runs/t16.rst`), whose B top was not signed off; release 1.0 was commit
@@ -60,11 +71,12 @@ Release 1.1 was commit b16ecb7 (runs g21, g24, t16 and t16 B;
 | `agate_rdx`, A | **SIGNOFF PASS**, 30 passed | t19, release run at bee7606 (layout of t16) |
 | `agate_rdx`, B | **SIGNOFF PASS**, 31 passed | t19, release run at bee7606 (layout of t18 B) |
 
-Both levels are signed off in both steppings. The partitions' and the A
-top's figures are release 1.1's to the last digit, and the B top's are run
-t18 B's (made in the project checkout), although the top's databases from
-A's thirteenth ECO round on differ in bytes from the main build's
-(`runs/t17.rst`, `runs/t19.rst`).
+Every level reads SIGNOFF PASS in both steppings, but release 1.2 is not
+signed off, because the flat timing check below fails in both. The
+partitions' and the A top's figures are release 1.1's to the last digit,
+and the B top's are run t18 B's (made in the project checkout), although
+the top's databases from A's thirteenth ECO round on differ in bytes from
+the main build's (`runs/t17.rst`, `runs/t19.rst`).
 
 After the four runs the same `make signoff` ran the project checks of
 both steppings on those layouts and reports: scan shift through every
