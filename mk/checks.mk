@@ -19,7 +19,7 @@ CHECK_GROUP_ODB       ?= build/rdx_group/6_final.odb
 CHECK_TOP_ODB         ?= build/agate_rdx/6_final.odb
 CHECK_GROUP_FLOORPLAN ?= build/rdx_group/2_floorplan.odb
 
-.PHONY: xcheck scan-shift-group scan-shift-top flat-timing clock-report \
+.PHONY: xcheck scan-shift-group scan-shift-top scan-proof flat-timing clock-report \
         layout-metrics ir-sum select-probes checks-selftest
 
 # ================================================================ reset behaviour
@@ -42,6 +42,12 @@ scan-shift-top:
 	@$(PYTHON) scripts/scan_shift.py --top agate_rdx --netlist $(CHECK_TOP_NETLIST) $(CHECK_GROUP_NETLIST) \
 	    --models tb/models/fakeram_256x64.v tb/models/fakeram7_256x256.v \
 	    --out $(CHECK_BUILD)/scan_shift/agate_rdx --timeout $(CHECK_TIMEOUT)
+
+# Scan port cones in func, on which the SDC's setup false paths rest.
+scan-proof:
+	@$(PYTHON) scripts/scan_proof.py --top agate_rdx --top-netlist $(CHECK_TOP_NETLIST) \
+	    --block rdx_group --block-netlist $(CHECK_GROUP_NETLIST) --hold scan_en=0 --hold test_mode=0 \
+	    --out $(CHECK_BUILD)/scan_proof
 
 # ================================================================ hierarchy timing
 # Setup at SS, hold at SS and FF, one session a mode and corner.
@@ -124,6 +130,11 @@ checks-selftest:
 	$(call expect_failure,scan_shift,$(CHECK_SELFTEST_V),$(PYTHON) scripts/scan_shift.py --top rdx_group \
 	    --netlist $(CHECK_SELFTEST)/scan/broken.v --models tb/models/fakeram_256x64.v \
 	    --out $(CHECK_SELFTEST)/scan/run,^scan_chain_[0-9]+_length .* FAIL$$)
+
+# partition alone with scan_en left free, so SI reaches the next state
+	$(call expect_failure,scan_proof,$(CHECK_SELFTEST_V),$(PYTHON) scripts/scan_proof.py --top rdx_group \
+	    --top-netlist $(CHECK_SELFTEST_V) --free scan_en \
+	    --out $(CHECK_SELFTEST)/scan_proof,^scan_proof rdx_group: FAIL scan_in\[[0-9]+\] reaches .*/SI \(next state. SE free\))
 
 # parasitics that were never extracted
 	$(call expect_failure,flat_timing,$(CHECK_SELFTEST_V),env FLAT_TOP=rdx_group FLAT_BLOCK=none \
