@@ -6,7 +6,7 @@
 # the recorded runs used.
 THREADS  ?= 8
 # The top's stages may take more cores, when they run alone.
-THREADS_TOP ?= 10
+THREADS_TOP ?= 13
 PYTHON   ?= python3
 OPENROAD ?= openroad -no_splash -exit
 STAGE    := $(PYTHON) scripts/stage.py
@@ -130,7 +130,7 @@ place-top: pdn-top
 BACK_LIB := flow/lib/corners.tcl
 
 .PHONY: cts-group route-group final-group views-group cts-tree-top cts-branch-top cts-top grt-top route-top final-top views-top
-.PHONY: eco-group eco-top eco2-top eco3-top eco4-top eco5-top eco6-top eco7-top eco8-top eco9-top eco10-top eco11-top eco12-top eco13-top eco14-top
+.PHONY: eco-group
 
 cts-group: place-group
 	@$(STAGE) --name $(GROUP)/cts --log $(GROUP)/logs/5_cts.log \
@@ -191,32 +191,28 @@ cts-top: cts-branch-top
 grt-top: cts-top
 	@$(STAGE) --name $(TOP)/grt --log $(TOP)/logs/6_grt.log \
 	    --inputs $(TOP)/5_cts.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/agate_rdx/route_global.tcl \
-	             flow/agate_rdx/clock.tcl \
+	             flow/agate_rdx/clock.tcl flow/agate_rdx/eco_crossings.tcl flow/agate_rdx/eco_resize.tcl \
 	    --outputs $(TOP)/6_grt_setup.odb $(TOP_RUN) \
 	    -- $(OPENROAD) flow/agate_rdx/route_global.tcl
 
 route-top: grt-top
 	@$(STAGE) --name $(TOP)/route --log $(TOP)/logs/6_route.log \
 	    --inputs $(TOP)/6_grt_setup.odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/agate_rdx/route_detail.tcl \
-	             flow/agate_rdx/clock.tcl \
+	             flow/agate_rdx/clock.tcl flow/agate_rdx/hold_count.tcl \
 	    --outputs $(TOP)/6_route.odb $(TOP_RUN) \
 	    -- $(OPENROAD) flow/agate_rdx/route_detail.tcl
 
 # ================================================================ ECO on the routed database
-# Repair on extracted parasitics, then an incremental route, off the path
-# to the final stages. The input database is extracted in a session of its
-# own, because extraction rewrites the routed wires of the session that runs
-# it. ECO_FROM and ECO_STAGE name the input and output databases,
-# ECO_VARIANT=b reads flow/<level>/func_b.sdc in place of func.sdc, and
-# ECO_STEPS names a Tcl file that the stage sources ahead of its repairs.
-# The top's round first balances its clock leaves on the extraction and
-# takes out the route stage's hold cells that it no longer needs.
+# Repair on extracted parasitics, then an incremental route. The input
+# database is extracted in a session of its own, because extraction
+# rewrites the routed wires of the session that runs it. ECO_FROM and
+# ECO_STAGE name the input and output databases, ECO_VARIANT=b reads
+# flow/<level>/func_b.sdc in place of func.sdc, and ECO_STEPS names a Tcl
+# file that the stage sources ahead of its repairs.
 ECO_FROM    ?= 6_route
 ECO_STAGE   ?= 6_eco
 ECO_VARIANT ?=
 ECO_STEPS   ?=
-TOP_ECO_STEPS ?= flow/agate_rdx/eco_steps.tcl
-TOP_ECO_FILES := flow/agate_rdx/eco_clock_balance.tcl flow/agate_rdx/eco_hold_trim.tcl
 ECO_SDC     := func$(if $(ECO_VARIANT),_$(ECO_VARIANT)).sdc
 ECO_RUN     := ECO_FROM=$(ECO_FROM) ECO_STAGE=$(ECO_STAGE) ECO_VARIANT=$(ECO_VARIANT)
 
@@ -232,140 +228,69 @@ eco-group: route-group
 	    --outputs $(GROUP)/$(ECO_STAGE).odb $(GROUP_RUN) $(ECO_RUN) ECO_STEPS=$(ECO_STEPS) \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 
-eco-top: route-top
-	@$(STAGE) --name $(TOP)/$(ECO_STAGE)_pre --log $(TOP)/logs/$(ECO_STAGE)_pre.log \
-	    --inputs $(TOP)/$(ECO_FROM).odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
-	             flow/agate_rdx/clock.tcl flow/agate_rdx/$(ECO_SDC) \
-	    --outputs $(TOP)/$(ECO_STAGE)_pre.spef $(TOP_RUN) $(ECO_RUN) ECO_PHASE=parasitics \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
-	@$(STAGE) --name $(TOP)/$(ECO_STAGE) --log $(TOP)/logs/$(ECO_STAGE).log \
-	    --inputs $(TOP)/$(ECO_FROM).odb $(TOP)/$(ECO_STAGE)_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/$(ECO_SDC) $(TOP_ECO_STEPS) $(TOP_ECO_FILES) \
-	    --outputs $(TOP)/$(ECO_STAGE).odb $(TOP_RUN) $(ECO_RUN) ECO_STEPS=$(TOP_ECO_STEPS) \
-	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+# Three stages follow the detailed route, each on the extraction of the
+# stage before it. A stage makes three sessions: the extraction of its
+# input; one at SS alone that balances the tree, repairs slow nets, slew and
+# setup, and writes every hold endpoint's setup slack; and one at FF alone
+# that trims and inserts hold cells, guarded by that slack, and routes every
+# changed net. Hold takes ECO_HOLD_MARGIN, and paths at partition pins
+# POST_HOLD_GAP more. The first stage balances the tree, the second and
+# third size its leaf drivers.
+POST_HOLD_GAP ?= 9
+POST_FILES := flow/agate_rdx/post_nets.tcl flow/agate_rdx/eco_resize.tcl flow/agate_rdx/eco_crossings.tcl \
+              flow/agate_rdx/eco_slow_nets.tcl flow/agate_rdx/eco_split_nets.tcl flow/agate_rdx/hold_count.tcl
 
-# One ECO round of the top after the first: FROM and STAGE name the input
-# and output databases, STEPS the step file that the stage sources ahead of
-# its repairs (none when empty), FILES the files that the step file sources.
-# $(call top_eco_round,FROM,STAGE,STEPS,FILES)
-define top_eco_round
+# $(call top_post_stage,FROM,STAGE,SLOW_STEPS,FILES)
+define top_post_stage
 	@$(STAGE) --name $(TOP)/$(2)_pre --log $(TOP)/logs/$(2)_pre.log \
 	    --inputs $(TOP)/$(1).odb $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl \
-	             flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc \
-	    --outputs $(TOP)/$(2)_pre.spef $(TOP_RUN) ECO_FROM=$(1) ECO_STAGE=$(2) ECO_PHASE=parasitics \
+	             flow/agate_rdx/clock.tcl \
+	    --outputs $(TOP)/$(2)_pre.spef $(TOP_RUN) ECO_FROM=$(1) ECO_STAGE=$(2) ECO_PHASE=parasitics ECO_CORNERS=SS \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+	@$(STAGE) --name $(TOP)/$(2)_slow --log $(TOP)/logs/$(2)_slow.log \
+	    --inputs $(TOP)/$(1).odb $(TOP)/$(2)_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
+	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl $(3) $(4) $(POST_FILES) \
+	    --outputs $(TOP)/$(2)_slow.odb $(TOP)/reports/$(2)_setup_slack.txt $(TOP_RUN) \
+	    ECO_FROM=$(1) ECO_STAGE=$(2)_slow ECO_SPEF=$(2)_pre ECO_CORNERS=SS ECO_STEPS=$(3) \
+	    "ECO_REPAIRS=design setup" ECO_ROUTE=0 ECO_SETUP_OUT=$(TOP)/reports/$(2)_setup_slack.txt \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 	@$(STAGE) --name $(TOP)/$(2) --log $(TOP)/logs/$(2).log \
-	    --inputs $(TOP)/$(1).odb $(TOP)/$(2)_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/func.sdc $(3) $(4) \
-	    --outputs $(TOP)/$(2).odb $(TOP_RUN) ECO_FROM=$(1) ECO_STAGE=$(2) ECO_STEPS=$(3) \
+	    --inputs $(TOP)/$(2)_slow.odb $(TOP)/$(2)_pre.spef $(TOP)/reports/$(2)_setup_slack.txt $(GROUP_VIEWS) \
+	             $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/post_hold.tcl \
+	             flow/agate_rdx/eco_hold_trim.tcl flow/agate_rdx/hold_count.tcl \
+	    --outputs $(TOP)/$(2).odb $(TOP)/$(2).spef $(TOP_RUN) \
+	    ECO_FROM=$(2)_slow ECO_STAGE=$(2) ECO_SPEF=$(2)_pre ECO_CORNERS=FF ECO_STEPS=flow/agate_rdx/post_hold.tcl \
+	    ECO_REPAIRS=hold ECO_HOLD_GAP=$(POST_HOLD_GAP) ECO_SETUP_IN=$(TOP)/reports/$(2)_setup_slack.txt \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 endef
 
-# A second round repairs what the first one's own changes left on its
-# extraction: 272 slew misses in run t12, the worst 1.5 ns behind a BUFx2 of
-# the first round's slew repair driving 69 fF, and hold on the leaves behind
-# its repeaters. Its step moves tile SRAM clocks off gated branches.
-TOP_ECO2_STEPS ?= flow/agate_rdx/eco_tile_clock.tcl
-eco2-top: eco-top
-	$(call top_eco_round,6_eco,6_eco2,$(TOP_ECO2_STEPS),)
+.PHONY: post1-top post2-top post3-top flat-hold-post2
+post1-top: route-top
+	$(call top_post_stage,6_route,6_post1,flow/agate_rdx/post_clock.tcl,flow/agate_rdx/eco_clock_balance.tcl)
 
-# A third round sizes on the second round's extraction, where every net
-# that the first two changed is routed: drivers of slow signal nets (270
-# pins over 150 ps in t12), setup by sizing, the partition branches and
-# leaf drivers into one clock window, and delay buffers taken out of late
-# clock chains; then it trims hold cells that are no longer needed.
-TOP_ECO3_STEPS ?= flow/agate_rdx/eco3_steps.tcl
-TOP_ECO3_FILES := flow/agate_rdx/eco_resize.tcl flow/agate_rdx/eco_clock_window.tcl flow/agate_rdx/eco_hold_trim.tcl
-eco3-top: eco2-top
-	$(call top_eco_round,6_eco2,6_eco3,$(TOP_ECO3_STEPS),$(TOP_ECO3_FILES))
+post2-top: post1-top
+	$(call top_post_stage,6_post1,6_post2,flow/agate_rdx/post_leaves.tcl,flow/agate_rdx/eco_clock_leaf_size.tcl)
 
-# A fourth round runs the same steps on the third round's extraction, where
-# the leaves behind the third round's clock chains are routed and timed, and
-# cuts the signal nets that sizing left over the limit with buffers.
-TOP_ECO4_STEPS ?= flow/agate_rdx/eco4_steps.tcl
-TOP_ECO4_FILES := $(TOP_ECO3_FILES) flow/agate_rdx/eco_signal_split.tcl
-eco4-top: eco3-top
-	$(call top_eco_round,6_eco3,6_eco4,$(TOP_ECO4_STEPS),$(TOP_ECO4_FILES))
+# Flat hold at FF on the second stage's extraction, with the partitions'
+# own netlist and extraction, is read before the third stage.
+flat-hold-post2: post2-top final-group
+	@mkdir -p $(TOP)/flat_post2
+	@FLAT_MODE=func FLAT_CORNER=FF FLAT_OUT=$(TOP)/flat_post2 \
+	  FLAT_TOP_NETLIST=$(TOP)/6_post2.v FLAT_TOP_SPEF=$(TOP)/6_post2.spef \
+	  FLAT_BLOCK_NETLIST=$(GROUP)/6_final.v FLAT_BLOCK_SPEF=$(GROUP)/6_final.spef \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(TOP)/flat_post2/func_FF.log 2>&1; \
+	grep -E '^(flat_|note:)' $(TOP)/flat_post2/func_FF.log || \
+	  { echo "flat-hold-post2: no result, see $(TOP)/flat_post2/func_FF.log"; exit 1; }
 
-# A fifth round repairs hold and setup on the fourth round's extraction,
-# with no steps: the fourth round's hold cells were placed while the leaves
-# behind its one new clock chain were timed without its wire.
-eco5-top: eco4-top
-	$(call top_eco_round,6_eco4,6_eco5,,)
+post3-top: post2-top flat-hold-post2
+	$(call top_post_stage,6_post2,6_post3,flow/agate_rdx/post_leaves.tcl,flow/agate_rdx/eco_clock_leaf_size.tcl)
 
-# A sixth round feeds again, along the spine and the channels, the clock
-# chains of rounds 3 and 4 that crossed a partition (the legalizer had moved
-# their buffers to either end: skew 265.2 ps at SS after round 4), and a
-# seventh, without steps, repairs hold on its extraction.
-TOP_ECO6_STEPS ?= flow/agate_rdx/eco6_steps.tcl
-eco6-top: eco5-top
-	$(call top_eco_round,6_eco5,6_eco6,$(TOP_ECO6_STEPS),flow/agate_rdx/eco_clock_channel.tcl)
-
-eco7-top: eco6-top
-	$(call top_eco_round,6_eco6,6_eco7,,)
-
-# An eighth round sizes the output port drivers and the scan port paths on
-# the seventh round's extraction, gives tied ports tie cells of their own
-# and rebuilds the six leaf nets that the third round's leaf sizing left
-# over the clock slew aim.
-TOP_ECO8_STEPS ?= flow/agate_rdx/eco8_steps.tcl
-TOP_ECO8_FILES := flow/agate_rdx/eco_port_drivers.tcl flow/agate_rdx/eco_clock_leaf.tcl
-eco8-top: eco7-top
-	$(call top_eco_round,6_eco7,6_eco8,$(TOP_ECO8_STEPS),$(TOP_ECO8_FILES))
-
-# A ninth round sizes the rebuilt leaves' drivers on the eighth round's
-# extraction and repairs hold on it.
-TOP_ECO9_STEPS ?= flow/agate_rdx/eco9_steps.tcl
-TOP_ECO9_FILES := flow/agate_rdx/eco_clock_leaf_size.tcl
-eco9-top: eco8-top
-	$(call top_eco_round,6_eco8,6_eco9,$(TOP_ECO9_STEPS),$(TOP_ECO9_FILES))
-
-# A tenth round puts tied ports back on the nets of their names and makes
-# hold cells smaller where the ninth round's extraction shows their delay
-# is not needed (11.21% of the standard-cell area after the ninth round).
-TOP_ECO10_STEPS ?= flow/agate_rdx/eco10_steps.tcl
-TOP_ECO10_FILES := flow/agate_rdx/eco_port_names.tcl flow/agate_rdx/eco_hold_downsize.tcl flow/agate_rdx/eco_scan_inputs.tcl
-eco10-top: eco9-top
-	$(call top_eco_round,6_eco9,6_eco10,$(TOP_ECO10_STEPS),$(TOP_ECO10_FILES))
-
-# An eleventh round sizes the drivers of slow signal nets on the tenth
-# round's extraction and takes out signal buffers that only drive the next
-# one beside them: chains that the rounds' repair_design left at the ends
-# of the column assembler's long nets, on the tenth round's setup miss.
-TOP_ECO11_STEPS ?= flow/agate_rdx/eco11_steps.tcl
-TOP_ECO11_FILES := flow/agate_rdx/eco_resize.tcl flow/agate_rdx/eco_chain_trim.tcl
-eco11-top: eco10-top
-	$(call top_eco_round,6_eco10,6_eco11,$(TOP_ECO11_STEPS),$(TOP_ECO11_FILES))
-
-# A twelfth round takes the slow nets that go round a partition (the top's
-# slew misses at SS) through the spine with buffers, and repairs slew on
-# the other nets with a margin.
-TOP_ECO12_STEPS ?= flow/agate_rdx/eco12_steps.tcl
-TOP_ECO12_FILES := flow/agate_rdx/eco_crossings.tcl
-eco12-top: eco11-top
-	$(call top_eco_round,6_eco11,6_eco12,$(TOP_ECO12_STEPS),$(TOP_ECO12_FILES))
-
-# A thirteenth round sizes or buffers the drivers of the twelfth round's
-# last slow nets, on its extraction.
-TOP_ECO13_STEPS ?= flow/agate_rdx/eco13_steps.tcl
-TOP_ECO13_FILES := flow/agate_rdx/eco_slow_nets.tcl
-eco13-top: eco12-top
-	$(call top_eco_round,6_eco12,6_eco13,$(TOP_ECO13_STEPS),$(TOP_ECO13_FILES))
-
-# A fourteenth round cuts the thirteenth round's last slow net at its bend
-# with a buffer, on its extraction.
-TOP_ECO14_STEPS ?= flow/agate_rdx/eco14_steps.tcl
-TOP_ECO14_FILES := flow/agate_rdx/eco_split_nets.tcl
-eco14-top: eco13-top
-	$(call top_eco_round,6_eco13,6_eco14,$(TOP_ECO14_STEPS),$(TOP_ECO14_FILES))
-
-# The top finishes its last ECO database, the last repair on extracted
-# parasitics.
-final-top: eco14-top final-group
+# The top finishes its last routed stage.
+final-top: post3-top final-group
 	@$(STAGE) --name $(TOP)/final --log $(TOP)/logs/6_final.log \
-	    --inputs $(TOP)/6_eco14.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
+	    --inputs $(TOP)/6_post3.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
 	             flow/lib/stage_finish.tcl \
-	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_eco14 \
+	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_post3 \
 	    -- $(OPENROAD) flow/lib/stage_finish.tcl
 
 views-top: final-top
@@ -383,7 +308,7 @@ views-top: final-top
 # exist, beside the top's flow under make -j. Every part runs even when an
 # earlier one fails; each level's exit status is kept, and the target fails
 # if any part did.
-SIGNOFF_CHECKS := scan-shift-group scan-shift-top flat-timing clock-report layout-metrics ir-sum pdn-vias ir-map xcheck
+SIGNOFF_CHECKS := scan-shift-group scan-shift-top scan-proof flat-timing clock-report layout-metrics ir-sum pdn-vias ir-map xcheck
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_JOBS_TOP ?= $(SIGNOFF_JOBS)
 SIGNOFF_FLAGS  ?=

@@ -16,6 +16,7 @@ for none) and the bench run or flow run that shows the case is covered. Findings
 R1 to R13 come from the first review of the plan. Findings C1 to C6 come from a
 second review of the plan and the requirements, also by reading. Gaps V1 to
 V5 were found in the benches after the RTL freeze, by reading the runs.
+Findings F1 to F4 were found in the release 1.2 flow, by reading its runs.
 
 Bench runs are named by their plusargs, for example ``test=findings`` of the
 ``agate_rdx`` bench. A run named in the last column that is not yet passing is
@@ -292,3 +293,73 @@ every planted fault was put into a scratch copy of the RTL, never into
        falls and register ports from the first ``clk_reg_out`` edge after
        that (section 7.2 of the specification).
      - A core port gate on a third synchronizer stage fails at 2.5 ns.
+
+5. Flow findings of release 1.2
+===============================
+
+The table below gives the findings read from release 1.2's runs (t11 to
+t19). The last column names the check or run that covers each. A check or
+run that has not yet passed on the release 2.0 layouts stands in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - F1
+     - In ``func`` the top's SDC gave the scan ports half a core period. The
+       SDFH setup arc on SI ignores SE, so the paths from ``scan_in`` to the
+       partitions' first scan cells were timed although they carry no
+       function there, and they alone made flat timing miss in both
+       steppings (-23 ps and -3.1 ps at SS, run t19).
+     - medium
+     - Setup from ``scan_in`` and to ``scan_out`` is false in ``func``, each
+       with its reason, and hold stays. ``scan_en`` and ``test_mode`` stay
+       outside the exception. The exception rests on a proof on the final
+       netlists.
+     - ``make scan-proof`` and ``make scan-proof-b`` (every ``scan_in`` cone
+       ends at SI pins with ``scan_en`` and ``test_mode`` at 0, every
+       ``scan_out`` is a chain tap), failing with ``scan_en`` free in ``make
+       checks-selftest``. Sign-off's ``exceptions`` and ``constrained``
+       accept the exceptions (``signoff run --early`` on the placed top, run
+       t20). ``make flat-timing`` and ``flat-timing-b`` on release 2.0.
+   * - F2
+     - Flat timing reads hold on paths that start or end at a partition pin
+       up to 8.8 ps worse than the partition's views (A, release 1.1), so a
+       path repaired to +3 ps through the views read about -6 ps flat at FF,
+       and B inherited the repair.
+     - medium
+     - The routed stages of the top repair hold with the FF corner alone to
+       10 ps, and to 19 ps on paths at partition pins.
+     - ``make flat-hold-post2`` before the last routed stage and ``make
+       flat-timing`` on release 2.0 (hold at FF); ``make
+       partition-hold-gap``.
+   * - F3
+     - The tree stage balanced the leaves on placement parasitics, which
+       place them only to within about 17 ps of the extraction and the
+       partition branches 15 ps off (skew 139.5 ps at SS after routing, run
+       t11), and fourteen ECO rounds mended the tree and the nets on the
+       routed database.
+     - high
+     - The tree stage builds and sizes the leaves and the tree nets to clock
+       slew aims and aims the partition branches at the measured offset. The
+       first routed stage balances the leaves and branches again on the
+       extraction, and the later ones size the leaf drivers.
+     - ``make clock-report`` (insertion and skew at SS, TT and FF), sign-off's
+       ``clocks`` and ``electrical`` on release 2.0.
+   * - F4
+     - Release 1.1's B top failed its release run on stale rows of
+       ``runs/signoff.csv``, because its figures had not been recorded from
+       the layout that was released.
+     - medium
+     - Every level is signed off with ``--record`` in the project checkout
+       before the release commit, and ``runs/signoff.csv`` is committed with
+       it. The release run then compares its figures with those rows within
+       2%.
+     - Sign-off's ``record`` check in the release run of release 2.0.
+

@@ -604,231 +604,140 @@ arrived before the top's registers (437.3 to 536.1 ps). Global-route
 parasitics came no closer to the extraction (a spread of 14.4 ps), so a
 window set before routing cannot be tighter than about 100 ps.
 
-The tree is therefore balanced a second time on the extraction of the routed
-top, as the first step of its ECO round, before hold is repaired. The target
-is the mean arrival of the ``clk`` register and SRAM sinks at SS (472.5 ps in
-run t11), and the step works in this order:
+The tree stage therefore builds the tree so that insertion and clock slew
+are met before routing, and aims the partition branches at the offset that
+the extraction showed. The routed rounds of runs t12 to t19 found the
+causes that it now handles (their records keep the history), and it works in
+this order on placement parasitics at SS:
 
-1. A tree net whose loads see more than 60 ps of slew has its driver upsized
-   (clock gates up to ICGx5, buffers up to BUFx16f). Loads still over the
-   limit get a BUFx12f halfway between the driver and their centre. The
-   leaves behind such a repeater are left as they are in that round, because
-   the wire up to the repeater is only timed once it is routed.
-2. Every other leaf driver takes the buffer size (BUFx2 to BUFx16f) that
-   brings its sinks nearest the target with their slew at most 70 ps at SS,
-   which keeps the clock pins under 60 ps at TT. A leaf still more than 15
-   ps early gets a BUFx4 in front of its driver, and is sized again.
-3. Each partition branch gets BUFx4 delay buffers in front of its BUFx12f
-   until its pins are reached at most 10 ps before the target less 250 ps.
+1. Each tile SRAM's buffer is fed from the net of the nearest register
+   leaf that no clock gate drives. In runs t11 and t12 the nearest leaf lay
+   behind a column-assembler clock gate, which gated both tiles' clock, and
+   sign-off's equivalence check found it.
+2. A leaf whose sinks spread more than 32 um (width plus height) is split
+   into groups, each behind a BUFx6f or BUFx8 at its centre, and a leaf
+   driver more than 10 um outside its sinks' box moves to the box's centre.
+   Such leaves kept their sinks over the clock-pin slew limit in every size
+   once routed (run t13: 16 to 18 sinks over 57 to 64 um, driven from one
+   end, and the north tile SRAM's pin 25 um from its buffer).
+3. A tree net whose buffer and clock-gate loads read more than 55 ps takes
+   a larger driver (buffers up to BUFx16f, gates up to ICGx5). Where that is
+   not enough and its loads spread more than 50 um, they are grouped at most
+   50 um across, each group behind a BUFx12f at its centre, reached from the
+   driver through BUFx12f every 50 um along an L that stays off the blocks.
+   Placement parasitics read these nets at about half the slew that the
+   global routes give (164 against 297 ps at one leaf buffer's input in run
+   t20), so the aim lies 15 ps under the 70 ps that the routed rounds used
+   on the extraction. Only the first pass splits, because a split in every
+   pass stacked new levels on the late branches and put the window's top at
+   654 ps.
+4. Leaf drivers whose sinks read more than 45 ps take a larger buffer, which
+   keeps the clock pins under 60 ps at TT.
+5. The window, the divided branch and the leaf trim follow as above. A trim
+   buffer stands at the centre of its sinks, a BUFx4 for up to 8 sinks and
+   a BUFx6f for more, because a trim buffer at its first sink drove the
+   rest of a wide leaf from one end (run t13).
+6. The partition branches get delay buffers until their pins lie within 20
+   ps of the register mean less 250 ps, plus 15 ps. On the extraction of run
+   t11 the leaves came out 30 ps earlier than on placement parasitics and
+   the partition branches 45 ps earlier, so the branches are aimed 15 ps
+   late.
+7. Leaf drivers are sized again after the trim, whose buffers are new leaf
+   drivers.
 
-In the same session, the route stage's hold cells whose own delay is below
-the hold slack behind them less 15 ps are taken out, one cell of a chain at
-a time, because they were placed against the placement estimate's arrivals.
+The first routed stage balances the leaves and the partition branches again
+on the extraction (``flow/agate_rdx/eco_clock_balance.tcl``), before hold is
+repaired, and the later routed stages size the leaf drivers on theirs
+(``flow/agate_rdx/eco_clock_leaf_size.tcl``): every leaf driver takes the
+size whose sinks meet 55 ps at SS and lie nearest inside the window of the
+other sinks. The B stepping can only resize clock buffers, so the A tree
+must leave skew met with room.
 
-On the routes of run t12 the balance did not hold. The leaves behind the
-twelve repeaters were read early in the ECO session, because the wire up to
-each repeater is timed only once routed, and came out later: skew was 135.7
-ps at SS after the first round and 136.9 ps after the second (limit 100),
-with insertion at 578.2 ps. A balance on the extraction must therefore
-estimate each new repeater's wire, or split the tree in a round of its own
-before the leaves are balanced.
-
-The tree stage feeds each tile SRAM's buffer from the net of the nearest
-register leaf, gated or not. In runs t11 and t12 that leaf lay behind a
-column-assembler clock gate for both tiles, which gated the SRAMs' clock;
-sign-off's equivalence check found it, and the second ECO round
-(``flow/agate_rdx/eco_tile_clock.tcl``) moves both buffers onto ungated nets
-of the same arrival. The same choice belongs in the tree stage, where it
-would skip gated leaves; a change there reruns the top from its tree stage
-(about six hours of runs), so it waits for the next such rebuild, and the
-second round's step stands in for it until then.
-
-Third and fourth ECO rounds
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-After the second round of run t12, the 27,287 ``clk`` sinks at SS spread
-from 441.3 to 578.2 ps, yet a 95 ps window held all but 379 of them: the
-early end was ``u_group0`` and ``u_group1``, whose branch reached their pins
-about 30 ps before that of ``u_group2`` and ``u_group3``, and the late end
-was 296 register sinks of the column assembler, the merge and the register
-file. The late ones sat behind the first round's repeaters, five BUFx12f that
-each drive 230 to 350 um of routed wire to leaf buffers spread over the die,
-up to 215 ps of slew at those buffers' inputs. The rounds' own slew repair
-had left 270 signal pins over 150 ps, nearly all BUFx2 cells that
-``repair_design`` put on long column-assembler and scan nets, each driving
-36 to 45 fF of routed wire.
-
-The third round (``make eco3-top``) therefore sizes before it inserts, on the
-second round's extraction, where a resized cell keeps its nets' extracted
-wires and is timed exactly:
-
-1. Every driver of a signal pin over 120 ps at SS takes the smallest cell of
-   its function and threshold voltage that brings its loads under 120 ps
-   (``flow/agate_rdx/eco_resize.tcl``). Flops, clock gates and the partitions
-   keep theirs; what remains is left to ``repair_design``.
-2. Tree nets whose buffer loads see more than 80 ps get a larger driver. Where
-   that is not enough, because the slew is the wire's own, the loads still
-   over 80 ps are split into groups no wider than 50 um, and each group gets
-   a chain of BUFx12f from the driver to its centre, one every 50 um, as the
-   builder spaces its own buffers (``flow/agate_rdx/eco_clock_window.tcl``).
-3. The window's floor is the earliest 1% of the top's own sinks or the
-   partitions' earliest register, whichever is lower; its ceiling lies 90 ps
-   above. The partition branch cells are sized towards the floor, each leaf
-   driver takes the size that puts its sinks inside the window with their
-   slew at most 55 ps at SS, and leaves still late lose delay buffers of the
-   chains in front of them, judged by the arrivals read before, less each
-   removed buffer's own delay.
-4. The route stage's and the earlier rounds' hold cells that the extraction
-   shows unneeded are taken out, as in the first round.
-
-The leaves behind a new chain are timed without its wire until it is routed,
-so they are left out of the third round's window, and a fourth round (``make
-eco4-top``) runs the same steps on the third round's extraction, where they
-are routed. Sizing cannot help a net whose slew is its routed wire's own
-(68 nets stayed over 150 ps as BUFx24 in the third round), so the fourth
-round also cuts each such net with ceil(sqrt(slew / 100 ps)) - 1 BUFx6f on
-the way from the driver to each group of slow loads
-(``flow/agate_rdx/eco_signal_split.tcl``), since a wire's own slew grows
-with the square of its length, and legalizes those buffers at once with
-every other cell held. Left where they were inserted, some over the
-partitions, they kept the global router's maze route busy for 29 minutes
-until the session was stopped.
-
-The fourth round's clock chain and split buffers failed in the same way:
-their straight lines from the east column to the channel west of the
-south-east partition crossed that partition, where no row lies, so the
-legalizer moved the buffers to either end. The chain put 22 ``write_data``
-flops of the column assembler at 705.1 ps at SS (skew 265.2 ps), and the
-split buffers left their long wires whole. A fifth round repaired hold
-alone; a sixth (``flow/agate_rdx/eco_clock_channel.tcl``) takes out every
-tree net whose single load lies over 80 um away across a partition, with the
-buffers that served only it and those behind it that only passed the clock
-on, and feeds the load again from its gated branch's first buffer through
-BUFx12f along the spine and down the channel; a seventh repaired hold alone.
-After the seventh round, skew is 95.7, 75.9 and 67.6 ps at SS, TT and FF
-and insertion 541.8 ps at SS (run t13). The third round's leaf sizing has a
-fault: where no buffer size met its 55 ps slew aim, it chose by the window
-alone, and it took five leaf drivers and the north tile SRAM's buffer down to
-BUFx2, which left 122.7 ps of clock-pin slew at TT on 76 pins (limit 60) and
-197.0 ps at that buffer's output (limit 85).
-
-Eighth to tenth ECO rounds
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Sized again one at a time in a session of the seventh round's layout, none
-of those six cells met the slew aim in any size: the east column's three
-leaves read 64 to 80 ps at SS as BUFx16f, the slew of their own wire (16 to
-18 sinks over 57 to 64 um, driven from one end), and the other three
-drivers stood 27 to 32 um outside the box of their sinks. The eighth round
-(``make eco8-top``, ``flow/agate_rdx/eco_clock_leaf.tcl``) therefore works
-on the wire: a leaf driver more than 10 um outside its sinks' box moves to
-the box's centre, and sinks spread over more than 32 um (width plus height)
-are split into groups, each behind a buffer of its own at its centre, fed
-by the old driver as a BUFx12f. The new wires exist only once routed, so
-the ninth round (``flow/agate_rdx/eco_clock_leaf_size.tcl``) sizes those
-leaves on the eighth round's extraction: among the sizes whose sinks meet
-the 55 ps aim at SS it takes the one whose sinks lie nearest inside the
-window of the other sinks, and where none meets the aim the one with the
-least slew, which mends the third round's fault.
-
-The eighth round also sizes the drivers of the output ports over 75 ps in
-its session (sign-off read the scan outputs 31 to 35 ps slower than the
-session) and the buffers on the scan port paths under 25 ps of setup slack,
-and gives each port of a tie net a tie cell of its own: the 51 reserved
-listing bits (``m_list_tdata[127:77]``) hung on one TIELOx1, 170 to 252 ps
-at the ports. The tenth round puts two of those ports back on the nets
-that bear their names (the netlist writer had joined two port names by an
-``assign``), sizes the scan input paths under 60 ps (flat timing reads
-them 40 to 50 ps worse than the partition's views), and makes hold cells
-smaller where the extraction shows that their delay is not needed
-(``flow/agate_rdx/eco_hold_downsize.tcl``): the route stage's and the
-rounds' hold repair had used HB4xp67 for 5,441 of 8,784 cells, and a
-smaller size's delay, scaled from the cell's own, left 15 ps of hold slack
-behind 4,960 of them.
-
-The tenth round's sign-off read one setup miss (-4.6 ps at SS), on a path
-through a column-assembler net across the south-east partition. Every
-round's ``repair_design`` had cut such nets again (8 or 9 buffers a round)
-and the legalizer had put each new buffer at one end of the wire, so the
-path ran through nine buffers in a row, seven of them driving under 1 fF to
-the next one beside them. The eleventh round (``make eco11-top``) sizes the
-drivers of slow signal nets on the tenth round's extraction (the third
-round's step) and takes out every signal buffer whose only load is another
-buffer within 3 um (``flow/agate_rdx/eco_chain_trim.tcl``): 224 buffers.
+Nets round a partition
+~~~~~~~~~~~~~~~~~~~~~~
 
 The column assembler's logic lies both in the channel west of the
-south-east and north-east partitions and in the east column (the layout
-picture of run t13), so many of its nets run from one to the other. The
-partitions take M1 to M6 and the top's M7 runs north-south, so no
-horizontal wire can cross a partition: the router took such nets round it,
-through the 2.16 um strip between the core's and the die's edge, 124 to
-232 um on M2 and M3 where no row is (run t15's reading of t14's DEF; the
-record of t14 had them straight over the partition). No buffer could cut
-them there, and 61 pins stayed over 150 ps at SS after the eleventh round.
-The twelfth round (``make eco12-top``, ``flow/agate_rdx/eco_crossings.tcl``)
-takes each such net whose far load reads over 110 ps at SS through the
-spine instead, down or up the channel, along the spine row beside the
-partition and up or down the east column, with buffers at most 60 um apart
-where the rows can hold them, and only where the loads' setup slack covers
-the chain (60 nets, 223 buffers). A trial of the round that also spread
-buffers along the long scan wires (run t15a) made flat timing worse (the
-buffers cost more than the partition's slew-sensitive hold cell gained),
-and that rule was dropped. The thirteenth round (``make eco13-top``) sizes
-the drivers of the last nets over 130 ps at SS on the extraction, or puts a
-BUFx12f beside a driver that has no larger size (``eco_slow_nets.tcl``). A
-trial of it that also put one BUFx12f in the spine row in front of each
-partition scan input fed from more than 90 um away (run t15b), so that the
-partition's first cell, an HB4xp67 hold cell whose delay grows with its
-input slew, would see the edge that the partition's views assume, read
-setup -49.2 ps at SS through the views, and that step was dropped. The
-fourteenth round (``make eco14-top``, ``eco_split_nets.tcl``) cuts each net
-still over 140 ps at SS at the bend of the L from its driver to its slowest
-load with a BUFx6f, where that bend lies outside the partitions and SRAMs:
-a resized driver's net is routed again and can come out longer, and a
-larger driver does not help a long M2 wire (run t16: 2 nets; slew within
-150 ps at every corner after it, worst 148.5 ps at SS). The
-placement region for the column assembler remains the better floorplan
-for a later revision; the rounds above mend the routed database without it.
-A ``repair_timing -setup`` in the third round's steps made the
-stage's ``repair_design`` stop with RSZ-0074 (a global route that reached one
-of its net's two pins); without it the session went through, so setup is
-left to the stage's own repair.
+south-east and north-east partitions and in the east column, so many of its
+nets run from one to the other. The partitions take M1 to M6 and the top's
+M7 runs north-south, so no horizontal wire can cross a partition: the
+router takes such nets round it, through the 2.16 um strip between the
+core's and the die's edge, 124 to 232 um on M2 and M3 where no row is (run
+t15). No buffer can cut them there. The global-route stage therefore takes
+each net whose ends face each other across a partition, and whose far load
+reads over 90 ps at SS on the global routes, through the spine, down or up
+the channel, along the spine row beside the partition and up or down the
+east column, with a BUFx6f at most 60 um apart, where the loads' setup slack
+covers the chain (``flow/agate_rdx/eco_crossings.tcl``; 19 nets, 64
+buffers in run t20). The global routes read these nets about 20% under the
+extraction, and the routed stages apply the same rule at 110 ps on theirs.
+
 8.5 Top back end
 ----------------
 
-The top is routed on the partition's routed views, in two stages. The first
-routes globally, repairs slew and capacitance on placement parasitics and
-routes again, then repairs setup on the global routes with SS and FF loaded,
-and routes again. Repair cells are legalized within 100 um, because
-repair_design places some buffers over a partition, beyond the legalizer's
-default reach. Its repair on global-route parasitics stops in its own
-legalization (DPL-0036), so slew on the routed long nets is left to the ECO
-stage.
+The top is routed on the partition's routed views. The global-route stage
+first gives each port of a tie net a tie cell of its own, on a net of the
+port's name (the 51 reserved listing bits ``m_list_tdata[127:77]`` hung on
+one TIELOx1, 170 to 252 ps at the ports in run t13), and routes globally.
+It then takes the nets round a partition through the spine (section 8.4),
+repairs slew and capacitance on placement parasitics with 25% of the limit
+in hand, routes again, sizes the drivers of nets that still read over 100
+ps at SS on the global routes (a resized cell keeps its net's route), and
+repairs setup on the global routes. Repair cells are legalized within 100
+um, because repair_design places some buffers over a partition, beyond the
+legalizer's default reach. Its repair on global-route parasitics stops in
+its own legalization (DPL-0036), which is why slew is repaired on placement
+parasitics. These parasitics read long top nets 20 to 30 ps under the
+extraction at 150 ps, so the margin covers that and leaves B's 110 ps limit
+nearly met.
 
 The hold misses at FF come from short paths between flops on different
 leaves of the register tree: scan shifts from QN to SI and the FIFOs'
 register-to-register moves. The leaves are spread over 50 ps at SS (about 35
 ps at FF), while such a path has only about 25 ps of its own at FF. Run t11
 found 11,160 endpoints short of the 10 ps margin on placement parasitics, of
-which 5,170 were scan inputs and 4,799 data inputs below 10 ps. The
-route stage repairs them against placement parasitics, whose leaf arrivals
-lie 17 ps from the extraction's, so the ECO round takes out each of its
-cells whose delay is below the hold slack behind it less 15 ps (2,963 of
-7,907 in run t12), and sizes its own cells to the shortfall (HB1xp67 to
-HB4xp67), since a larger delay cell gives more delay per area at FF than a
-chain of the smallest.
+which 5,170 were scan inputs and 4,799 data inputs below 10 ps. The route
+stage repairs them with the FF corner alone, on placement parasitics, to 10
+ps. With SS and FF in one session, the divided clock takes the slow corner's
+latency up to its divider at FF as well, so hold repair acts on crossings
+into ``clk_reg`` that sign-off, one corner at a time, does not see. The
+design is then routed in detail.
 
-The second stage repairs hold with the FF corner alone. With SS and FF in one
-session, the divided clock takes the slow corner's latency up to its divider
-at FF as well, so hold repair acts on crossings into ``clk_reg`` that
-sign-off, one corner at a time, does not see. The routes are then made again
-and the design is routed in detail. The ECO stage (``make eco-top``) repairs
-what remains on the extracted routed database.
+Three routed stages follow (``make post1-top`` to ``post3-top``), each on
+the extraction of the stage before it, each in three sessions:
+
+1. The input is extracted in a session of its own, because extraction
+   rewrites the routed wires of the session that runs it.
+2. A session at SS alone balances the tree on the extraction (the first
+   stage) or sizes its leaf drivers (the others), then sizes, buffers or
+   cuts slow signal nets: drivers of nets over 120 ps take a larger cell,
+   nets round a partition over 110 ps go through the spine, drivers with no
+   larger size over 130 ps get a BUFx12f beside them, and nets still over
+   140 ps are cut at the bend of their L. It repairs slew and setup, routes
+   the changed nets globally and writes every hold endpoint's setup slack.
+3. A session at FF alone takes out the hold cells whose own delay lies
+   below the hold slack behind them less the margin and 5 ps, inserts a
+   delay cell (HB1xp67 to HB4xp67, by the shortfall) in front of each
+   endpoint under the margin, where the setup slack read at SS leaves room
+   for the cell's slow delay, routes every changed net in detail and writes
+   the extraction and the netlist.
+
+The hold margin is 10 ps on the extraction, B's hold uncertainty, and 19 ps
+on paths that start or end at a partition pin, because flat timing reads
+those up to 8.8 ps worse than the partition's views (section 8.6). Without
+that gap a path from a partition repaired to +3 ps through the views read
+about -6 ps flat at FF, and B inherited the repair. Each stage writes its
+hold cells' count and area (``reports/STAGE_hold_cells.txt``), and ``make
+flat-hold-post2`` reads flat hold at FF on the second stage, with the
+partition's own netlist and extraction, before the third. Every retry of the
+detailed route after DRT-1231 orders the nets that it rips up by name, so
+that two builds at the same thread count give the same bytes, and every
+incremental global route writes its congestion report to a named file in
+``build/agate_rdx/reports/``.
 
 8.6 Stepping B of the top
 -------------------------
 
-Stepping B takes the A top's routed database after its fourteenth ECO round
+Stepping B takes the A top's routed database after its last routed stage
 and its extraction, and changes cells only: delay cells are added or sized
 up, signal drivers are sized up and buffers are added. Clock cells, the
 partitions, the SRAMs and every other cell keep their places. The top is
@@ -908,15 +817,22 @@ path its setup slack (run t18). The detailed router routes these nets in
 their guides. The step stops if any other cell changes, if a marker
 remains, or if a net of 40 um or more runs mostly below M5.
 
-The scan inputs carry no function in ``func``, where ``scan_en`` is held at
-0 by case analysis, and ``shift`` times them under the locked budgets. In
-``func`` they are timed only because ``func.sdc`` gives the scan ports half
-a core period, so the wires from ``scan_in[7]`` and ``scan_in[14]`` to the
-partitions' scan pins bind setup in both steppings and read short in flat
-timing (section 9 of the integration note). Changing ``func.sdc`` would
-rebuild the whole A top, so A keeps its constraints as released and B
-keeps A's with its own two values. The paths close in the next build of A,
-which can change both the constraint and the partition's first scan cell.
+The scan inputs carry no function in ``func``, where ``scan_en`` and
+``test_mode`` are held at 0 by case analysis. An SDFH takes D while SE is
+0, so a ``scan_in`` bit reaches no captured state, yet the cell's setup arc
+on SI does not depend on SE, and case analysis leaves it in place. Until
+release 1.2 the top's ``func.sdc`` timed the scan ports at half a core
+period, and those paths alone made the flat-timing misses of both steppings
+(-23 ps in A and -3.1 ps in B at SS, from ``scan_in[7]``). ``func.sdc`` now
+declares setup from ``scan_in`` and to ``scan_out`` false, each with its
+reason, and keeps their hold checks, because a clocked port keeps its hold
+check. ``scan_en`` and ``test_mode`` stay outside the exception. ``make
+scan-proof`` shows on the final netlists of both levels, linked as flat
+timing links them, that with ``scan_en`` and ``test_mode`` at 0 no
+``scan_in`` bit reaches a flop's next state, a clock-gate enable, a macro or
+an output except through an SI pin, and that each ``scan_out`` bit is one
+flop's output through buffers and inverters. It fails with ``scan_en`` left
+free (``make checks-selftest``). ``shift`` keeps the locked budgets.
 
 9. RTL freeze and outlines
 ==========================

@@ -19,11 +19,11 @@ B_STEPS   ?= flow/lib/eco_clock_resize.tcl
 # against the 10% limit.
 B_HOLD_MARGIN ?= 10
 B_PATCHES := $(sort $(wildcard eco/*.patch))
-B_CHECKS  := check-group-b check-top-b scan-shift-group-b scan-shift-top-b flat-timing-b clock-report-b \
+B_CHECKS  := check-group-b check-top-b scan-shift-group-b scan-shift-top-b scan-proof-b flat-timing-b clock-report-b \
              layout-metrics-b ir-sum-b
 
 .PHONY: b-sources eco-group-b final-group-b views-group-b eco-top-b final-top-b views-top-b \
-        eco2-top-b eco3-top-b eco4-top-b eco5-top-b eco6-top-b signoff-group-b signoff-top-b signoff-b $(B_CHECKS) partition-hold-gap stepping-b-selftest handoff handoff-a handoff-b \
+        eco2-top-b eco3-top-b eco4-top-b eco5-top-b eco6-top-b signoff-group-b signoff-top-b signoff-b $(B_CHECKS) scan-proof-b partition-hold-gap stepping-b-selftest handoff handoff-a handoff-b \
         handoff-group-a handoff-top-a handoff-group-b handoff-top-b
 
 # ================================================================ sources
@@ -140,9 +140,9 @@ define b_top_round
 	    -- env -C $(B_ROOT) $(OPENROAD) $(B_STAGE)
 endef
 
-eco-top-b: eco14-top final-top views-group-b b-sources | $(B_ROOT)/build
+eco-top-b: post3-top final-top views-group-b b-sources | $(B_ROOT)/build
 	@mkdir -p $(TOP_B)/from_a
-	@cmp -s $(TOP)/6_eco14.odb $(TOP_B)/6_route.odb || cp $(TOP)/6_eco14.odb $(TOP_B)/6_route.odb
+	@cmp -s $(TOP)/6_post3.odb $(TOP_B)/6_route.odb || cp $(TOP)/6_post3.odb $(TOP_B)/6_route.odb
 	@cmp -s $(TOP)/1_synth.v $(TOP_B)/1_synth.v || cp $(TOP)/1_synth.v $(TOP_B)/1_synth.v
 	@cmp -s $(TOP)/6_final.odb $(TOP_B)/from_a/6_final.odb || cp $(TOP)/6_final.odb $(TOP_B)/from_a/6_final.odb
 	@$(STAGE) --name $(TOP_B)/eco_pre --log $(TOP_B)/logs/6_eco_pre.log \
@@ -258,6 +258,12 @@ scan-shift-group-b:
 
 scan-shift-top-b:
 	@$(MAKE) --no-print-directory scan-shift-top CHECK_BUILD=$(CHECK_B) \
+	    CHECK_GROUP_NETLIST=$(CHECK_SIGNOFF)/rdx_group_b/layout/final.v \
+	    CHECK_TOP_NETLIST=$(CHECK_SIGNOFF)/agate_rdx_b/layout/final.v
+
+# Scan port cones of the B netlists in func.
+scan-proof-b:
+	@$(MAKE) --no-print-directory scan-proof CHECK_BUILD=$(CHECK_B) \
 	    CHECK_GROUP_NETLIST=$(CHECK_SIGNOFF)/rdx_group_b/layout/final.v \
 	    CHECK_TOP_NETLIST=$(CHECK_SIGNOFF)/agate_rdx_b/layout/final.v
 

@@ -73,3 +73,8 @@ t19,rdx_group,final,19.5,0.0,7.0,0,0,3730.7,23967,release 1.2: one make signoff 
 t19,rdx_group_b,final,22.5,0.0,8.9,0,0,3778.3,24761,release 1.2: layout of g24 rebuilt; release run at bee7606 SIGNOFF PASS 30 passed; check-group-b moved 0.03% clock cells 0/0/0 hold buffers 8.27%; scan shift 4 chains
 t19,agate_rdx,final,6.7,0.0,8.6,0,0,6714.4,45114,release 1.2: layout of t16 rebuilt (route 4215 s; ECO round 1 6650 s; rounds 2-14 738 to 2182 s); release run at bee7606 SIGNOFF PASS 30 passed; same figures as t16; flat setup -23 ps (pending) hold +3 ps FF; clock report skew 93.2 ps insertion 551.2 ps; hold buffers 9.20%; IR sum 2.15/2.07%; rails 0/3666 short; scan shift 20 chains 27534 flops; xcheck 7/7
 t19,agate_rdx_b,final,19.1,0.0,3.4,0,0,6912.4,45777,release 1.2: B rounds and wire step rebuilt on the release's A layout (same selection as t18 B); release run at bee7606 SIGNOFF PASS 31 passed; same figures as t18 B; slew worst 104.4 ps at SS; flat setup -3.1 ps (pending) hold +3 ps FF; check-top-b moved 0.99% clock cells 0/0/0 hold buffers 9.06%; clock report skew 91.8 ps insertion 555.4 ps; scan shift 20 chains
+t20,rdx_group,final,19.5,0.0,7.0,0,0,3730.7,23967,release 2.0 build from an empty folder in the checkout: layout of g21 rebuilt (route 3596 s on a slower machine); sign-off with --record SIGNOFF PASS 28 passed; runs/signoff.csv rows unchanged
+t20,rdx_group_b,final,22.5,0.0,8.9,0,0,3778.3,24761,layout of g24 rebuilt; sign-off with --record SIGNOFF PASS 29 passed; rows unchanged
+t20,agate_rdx,cts,,,,,,,,tree stage trial: tree nets with the builder's rule skipped; GRT read 297 ps at clkbuf_leaf_43_clk_regs/A and 8 leaf buffer inputs over 150 ps; setup +6.1 ps at GRT; not kept
+t20,agate_rdx,cts,,,,,,,,tree stage trial: 40 ps aim with a split every pass; 145 tree buffers; window top 654.1 ps over the 600 ps insertion limit; stopped in the trim
+t20,agate_rdx,grt,17.5,0.0,,0,,6162.7,36024,new tree stage (51 tree buffers on Ls off the blocks; 1708 trim buffers) and global-route stage (53 port tie cells; 19 nets through the spine with 64 buffers; slew margin 25%; 289 drivers sized on the global routes); 6 pins over 150 ps at SS on the global routes; no clock pin over; no overflow

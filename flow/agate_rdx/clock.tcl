@@ -39,6 +39,12 @@ set clock_divider_delay_buffer  BUFx8_ASAP7_75t_L
 set clock_trim_percentile       0.97
 set clock_trim_window           50.0
 set clock_trim_passes           10
+set clock_trim_large_buffer     BUFx6f_ASAP7_75t_L
+
+# On the extraction of run t11 the leaves came out 30 ps earlier than on
+# placement parasitics and the partition branches 45 ps earlier, so the
+# branches are aimed 15 ps late here.
+set clock_group_offset          15.0
 
 # Mean of the routed partition's own insertion at SS, 227.5 to 272.6 ps.
 set clock_group_insertion       250.0

@@ -135,14 +135,43 @@ puts "cts: [dict size $group_columns] partition branches"
 # Each tile gets a buffer of its own, fed from the net that feeds the
 # register leaf buffer nearest to its clock pin, so that it is clocked with
 # the flops around it. The buffer sits beside that leaf buffer and drives
-# the wire to the pin.
+# the wire to the pin. Leaves behind a clock gate are passed over: a tile
+# fed behind the column assembler's gate in run t11 took that gate's enable
+# into its clock, which the equivalence check rejected.
+proc clock_gated {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
 set leaves {}
+set gated_leaves 0
 foreach inst [$db_block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} {
         continue
     }
+    if {[clock_gated [[$inst findITerm A] getNet]]} {
+        incr gated_leaves
+        continue
+    }
     lappend leaves $inst
 }
+puts "cts: [llength $leaves] ungated register leaves for the tile clocks, $gated_leaves gated ones passed over"
 foreach iterm $tile_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set nearest ""

@@ -83,6 +83,328 @@ proc clock_leaves {} {
     return $leaves
 }
 
+# ================================================================ leaf nets
+# A leaf whose sinks spread wider than a builder's cluster, or whose driver
+# stands away from them, kept its sinks over the clock slew limit in every
+# size once routed (run t13: 16 to 18 sinks over 57 to 64 um of the east
+# column, driven from one end). Such a leaf is rebuilt here by geometry: a
+# far driver moves to the sinks' centre, and a wide leaf is split into
+# groups, each behind a buffer at its centre, fed by the old driver.
+set leaf_span        32.0
+set leaf_far         10.0
+set leaf_group_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set leaf_driver_cell BUFx12f_ASAP7_75t_L
+
+proc leaf_xy {iterm} {
+    global dbu
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc leaf_groups {loads {span ""}} {
+    global leaf_span
+    if {$span eq ""} {
+        set span $leaf_span
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] < 2 || $width + $height <= $span} {
+        return [list $loads]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $index [lsort -index 3 $loads]]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                   [leaf_groups [lrange $sorted $half end] $span]]
+}
+
+proc leaf_centre {loads} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                 [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+set leaf_moved {}
+set leaf_count 0
+foreach net [$db_block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+        continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set loads {}
+    set other 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {!([string match *DF* $master] || $master in $clock_macro_masters)} {
+            incr other
+            continue
+        }
+        lappend loads [concat [list $iterm] [leaf_xy $iterm] [list [[$iterm getInst] getName]]]
+    }
+    if {$other || [llength $loads] == 0} {
+        continue
+    }
+    set groups [leaf_groups $loads]
+    lassign [leaf_centre $loads] cx cy
+    lassign [leaf_xy [$net getFirstOutput]] dx dy
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set outside [expr {max(0.0, [tcl::mathfunc::min {*}$xs] - $dx, $dx - [tcl::mathfunc::max {*}$xs])
+                       + max(0.0, [tcl::mathfunc::min {*}$ys] - $dy, $dy - [tcl::mathfunc::max {*}$ys])}]
+    if {[llength $groups] == 1 && $outside <= $leaf_far} {
+        continue
+    }
+    if {$outside > $leaf_far} {
+        $driver setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+        $driver setPlacementStatus PLACED
+        lappend leaf_moved $driver
+    }
+    if {[llength $groups] == 1} {
+        puts [format "cts: leaf %s, driver %.1f um outside its %d sinks, moved to their centre" \
+            [$net getName] $outside [llength $loads]]
+        continue
+    }
+    replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$leaf_driver_cell] 0]
+    foreach group $groups {
+        lassign [leaf_centre $group] gx gy
+        set pins [lmap load $group {get_pins [lindex $load 3]/[[[lindex $load 0] getMTerm] getName]}]
+        set cell [lindex $leaf_group_cells [expr {[llength $group] > 10 ? 1 : 0}]]
+        insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins -location [list $gx $gy] \
+            -buffer_name clk_leaf_$leaf_count -net_name clknet_leaf_$leaf_count
+        incr leaf_count
+    }
+    puts [format "cts: leaf %s, %d sinks split into %d groups" [$net getName] [llength $loads] [llength $groups]]
+}
+puts "cts: $leaf_count leaf group buffers, [llength $leaf_moved] leaf drivers moved"
+detailed_placement
+
+# ================================================================ clock slew
+# Sizes are chosen on placement parasitics, which read clock slew low
+# against the extraction. The aims lie under those that the routed rounds
+# used on the extraction (55 ps at sinks and 70 ps at tree buffer inputs at
+# SS, for limits of 60 ps at TT and 85 ps at SS), by 10 and 15 ps.
+set slew_sink_aim 45.0
+set slew_tree_aim 55.0
+set slew_buffers  {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+set slew_gates    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+
+proc worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# The next larger cells of a driver's kind and threshold voltage, or none.
+proc larger_cells {master} {
+    global slew_buffers slew_gates
+    if {![regexp {^(\w+)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+        return {}
+    }
+    foreach list [list $slew_buffers $slew_gates] {
+        set index [lsearch $list $size]
+        if {$index >= 0} {
+            set cells {}
+            foreach larger [lrange $list [expr {$index + 1}] end] {
+                if {[llength [get_lib_cells -quiet */${larger}_ASAP7_75t_$vt]]} {
+                    lappend cells ${larger}_ASAP7_75t_$vt
+                }
+            }
+            return $cells
+        }
+    }
+    return {}
+}
+
+proc size_to_aim {driver pins aim} {
+    set cell [get_cells [$driver getName]]
+    set before [get_property $cell ref_name]
+    foreach candidate [larger_cells $before] {
+        if {[worst_slew $pins] <= $aim} {
+            break
+        }
+        replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
+    }
+    return [expr {[get_property $cell ref_name] ne $before}]
+}
+
+# Placement parasitics read the builder's upper nets at about half the
+# slew that the global routes give (164 against 297 ps at one leaf buffer's
+# input in run t20), since those nets spread over 100 um and more. A tree
+# net over its aim is therefore sized first and, in the first pass only,
+# split by geometry: loads spread wider than tree_span are grouped, each
+# group behind a BUFx12f at its centre. Later passes only size, because a
+# split in every pass stacked up to four new levels on the late branches
+# and put the window's top at 654 ps, over the 600 ps insertion limit.
+set tree_span   50.0
+set tree_passes 3
+
+proc tree_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[$master isBlock]} {
+            return {}
+        }
+        if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+            lappend loads [concat [list $iterm] [leaf_xy $iterm] [list [[$iterm getInst] getName]]]
+        }
+    }
+    return $loads
+}
+
+proc load_pins {loads} {
+    return [lmap load $loads {get_pins [lindex $load 3]/[[[lindex $load 0] getMTerm] getName]}]
+}
+
+# Block outlines, partitions and SRAMs, in um.
+set block_boxes {}
+foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend block_boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                                  [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+}
+
+proc on_block {x y} {
+    foreach box $::block_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - 1.0 && $x < $x1 + 1.0 && $y > $y0 - 1.0 && $y < $y1 + 1.0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Points every clock_buffer_distance along an L from the driver to a group,
+# its ends left out, on whichever L has none over a block; none when the
+# group is near or both Ls cross a block.
+proc tree_stations {dx dy gx gy} {
+    global clock_buffer_distance
+    set length [expr {abs($gx - $dx) + abs($gy - $dy)}]
+    set count [expr {int(ceil($length / $clock_buffer_distance)) - 1}]
+    if {$count < 1} {
+        return {}
+    }
+    foreach corner [list [list $gx $dy] [list $dx $gy]] {
+        lassign $corner cx cy
+        set stations {}
+        for {set k 1} {$k <= $count} {incr k} {
+            set along [expr {$length * $k / ($count + 1)}]
+            set first [expr {abs($cx - $dx) + abs($cy - $dy)}]
+            if {$along <= $first} {
+                set f [expr {$first > 0 ? $along / $first : 0.0}]
+                lappend stations [list [expr {$dx + ($cx - $dx) * $f}] [expr {$dy + ($cy - $dy) * $f}]]
+            } else {
+                set second [expr {$length - $first}]
+                set f [expr {($along - $first) / $second}]
+                lappend stations [list [expr {$cx + ($gx - $cx) * $f}] [expr {$cy + ($gy - $cy) * $f}]]
+            }
+        }
+        set clear 1
+        for {set k 0} {$k <= 20} {incr k} {
+            set f [expr {$k / 20.0}]
+            if {[on_block [expr {$dx + ($cx - $dx) * $f}] [expr {$dy + ($cy - $dy) * $f}]]
+                || [on_block [expr {$cx + ($gx - $cx) * $f}] [expr {$cy + ($gy - $cy) * $f}]]} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            return $stations
+        }
+    }
+    puts [format "cts: no clear L from (%.1f, %.1f) to (%.1f, %.1f)" $dx $dy $gx $gy]
+    return {}
+}
+
+set tree_sized 0
+set tree_split 0
+for {set pass 0} {$pass < $tree_passes} {incr pass} {
+    estimate_parasitics -placement
+    set over {}
+    foreach net [$db_block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+            continue
+        }
+        set loads [tree_loads $net]
+        if {[llength $loads] && [worst_slew [load_pins $loads]] > $slew_tree_aim} {
+            lappend over [list $net $loads]
+        }
+    }
+    puts "cts: tree pass $pass, [llength $over] tree nets over $slew_tree_aim ps"
+    if {[llength $over] == 0} {
+        break
+    }
+    foreach entry $over {
+        lassign $entry net loads
+        set driver [[$net getFirstOutput] getInst]
+        incr tree_sized [size_to_aim $driver [load_pins $loads] $slew_tree_aim]
+        if {[worst_slew [load_pins $loads]] <= $slew_tree_aim} {
+            continue
+        }
+        set groups [leaf_groups $loads $tree_span]
+        if {$pass > 0 || [llength $groups] == 1} {
+            continue
+        }
+        set groups [lmap group $groups {concat [leaf_centre $group] [list $group]}]
+        lassign [leaf_xy [$net getFirstOutput]] dx dy
+
+        # insert_buffer stops with EST-0104 after a replace_cell unless the
+        # estimate is made again.
+        estimate_parasitics -placement
+        foreach group $groups {
+            lassign $group x y members
+            insert_buffer -buffer_cell $clock_tile_buffer -net [$net getName] -load_pins [load_pins $members] \
+                -location [list $x $y] -buffer_name clk_tree_$tree_split -net_name clknet_tree_$tree_split
+            set load [[lindex $members 0 0] getNet]
+            set group_buffer [[$load getFirstOutput] getInst]
+            incr tree_split
+
+            # A group far from the driver is reached through a chain along
+            # an L that stays off the blocks, one buffer every
+            # clock_buffer_distance, as the builder spaces its own.
+            foreach station [lreverse [tree_stations $dx $dy $x $y]] {
+                insert_buffer -buffer_cell $clock_tile_buffer -net [$net getName] \
+                    -load_pins [list [get_pins [$group_buffer getName]/A]] -location $station \
+                    -buffer_name clk_tree_$tree_split -net_name clknet_tree_$tree_split
+                set group_buffer [[[[$group_buffer findITerm A] getNet] getFirstOutput] getInst]
+                incr tree_split
+            }
+        }
+    }
+    detailed_placement
+}
+set leaf_sized 0
+foreach leaf [clock_leaves] {
+    lassign $leaf input sinks
+    if {[worst_slew $sinks] > $slew_sink_aim} {
+        incr leaf_sized [size_to_aim [[sta::sta_to_db_pin $input] getInst] $sinks $slew_sink_aim]
+    }
+}
+detailed_placement
+puts "cts: $tree_sized tree drivers sized, $tree_split tree buffers, $leaf_sized leaf drivers sized"
+
 # ================================================================ leaf trim
 # The builder balances its branches to within about 150 ps here. The
 # window's top is the arrival below which 97% of the clk register sinks
@@ -153,13 +475,17 @@ for {set pass 0} {$pass < $clock_trim_passes} {incr pass} {
     }
     foreach sinks $early {
         set iterm [sta::sta_to_db_pin [lindex $sinks 0]]
-        lassign [$iterm getAvgXY] found x y
-        set cell $clock_delay_buffer
+        set points {}
+        foreach sink $sinks {
+            lappend points [concat {{}} [leaf_xy [sta::sta_to_db_pin $sink]]]
+        }
+        lassign [leaf_centre $points] x y
+        set cell [expr {[llength $sinks] > 8 ? $clock_trim_large_buffer : $clock_delay_buffer}]
         if {[[[$iterm getInst] getMaster] getName] in $clock_macro_masters} {
             set cell $clock_tile_buffer
         }
         insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins $sinks \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -location [list $x $y] \
             -buffer_name clk_trim_$trim_count -net_name clknet_trim_$trim_count
         incr trim_count
     }
@@ -186,7 +512,7 @@ while {1} {
     estimate_parasitics -placement
     set register_arrival [mean_arrival $registers]
     set group_arrival [mean_arrival $group_clock_pins]
-    set early [expr {$register_arrival - $clock_group_insertion - $group_arrival}]
+    set early [expr {$register_arrival - $clock_group_insertion + $clock_group_offset - $group_arrival}]
     puts [format "cts: registers %.1f ps, partition pins %.1f ps, pins early by %.1f ps" \
         $register_arrival $group_arrival $early]
     if {$early < $clock_balance_tolerance || $delay_count >= $clock_delay_limit} {
@@ -205,6 +531,23 @@ while {1} {
     detailed_placement
 }
 puts "cts: $delay_count delay buffers ahead of the partition branches"
+
+# ================================================================ leaf slew again
+# The trim's delay buffers are new leaf drivers.
+estimate_parasitics -placement
+set leaf_sized 0
+set leaf_over 0
+foreach leaf [clock_leaves] {
+    lassign $leaf input sinks
+    if {[worst_slew $sinks] > $slew_sink_aim} {
+        incr leaf_sized [size_to_aim [[sta::sta_to_db_pin $input] getInst] $sinks $slew_sink_aim]
+        if {[worst_slew $sinks] > $slew_sink_aim} {
+            incr leaf_over
+        }
+    }
+}
+detailed_placement
+puts "cts: $leaf_sized leaf drivers sized after the trim, $leaf_over leaves still over $slew_sink_aim ps"
 
 # ================================================================ reports
 estimate_parasitics -placement

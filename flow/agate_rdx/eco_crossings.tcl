@@ -36,7 +36,8 @@
 set eco_cross_block [ord::get_db_block]
 set eco_cross_dbu   [$eco_cross_block getDbUnitsPerMicron]
 set eco_cross_step  60.0
-set eco_cross_slew  110.0
+# The global-route stage sets its own slew test, under the extraction's.
+set eco_cross_slew  [expr {[info exists eco_cross_slew_aim] ? $eco_cross_slew_aim : 110.0}]
 set eco_cross_stage 35.0
 set eco_cross_reserve 30.0
 set eco_cross_cell  BUFx6f_ASAP7_75t_L

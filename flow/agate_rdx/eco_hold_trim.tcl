@@ -9,7 +9,8 @@
 # margin. Only one cell of a chain goes in each round, and the stage's hold
 # repair that follows inserts cells wherever a path then falls short.
 
-set trim_margin [expr {$eco_hold_margin + 5.0}]
+# Paths at partition pins keep the stage's gap on top of the margin.
+set trim_margin [expr {$eco_hold_margin + ([info exists eco_hold_gap] ? $eco_hold_gap : 0) + 5.0}]
 set trim_rounds 3
 set trim_total 0
 

@@ -22,7 +22,8 @@
 # extraction).
 
 set resize_block [ord::get_db_block]
-set resize_aim   120.0
+# The global-route stage sets its own aim.
+set resize_aim   [expr {[info exists eco_resize_aim] ? $eco_resize_aim : 120.0}]
 sta::worst_slack_cmd max
 
 # Larger cells of the same function and threshold voltage, by area: in the

@@ -6,6 +6,7 @@ source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/$block/config.tcl
 source flow/$block/clock.tcl
+source flow/agate_rdx/hold_count.tcl
 read_db $out/6_grt_setup.odb
 
 # ================================================================ fast corner alone
@@ -55,6 +56,7 @@ check_antennas -report_file $out/reports/6_grt_antennas.rpt
 
 report_worst_paths 6_grt 20
 write_figures 6_grt
+report_hold_cells 6_grt
 save_stage 6_grt
 
 # ================================================================ detailed route

@@ -31,13 +31,21 @@ set eco_steps   [eco_setting ECO_STEPS ""]
 set eco_mode    [expr {$eco_variant eq "" ? "func" : "func_$eco_variant"}]
 set eco_phase   [eco_setting ECO_PHASE repair]
 set eco_hold_margin [eco_setting ECO_HOLD_MARGIN 10]
-puts "eco: $eco_phase, $eco_from.odb to $eco_stage.odb, constraints $eco_mode.sdc, steps [expr {$eco_steps eq "" ? "none" : $eco_steps}]"
+set eco_hold_gap    [eco_setting ECO_HOLD_GAP 0]
+set eco_corners     [eco_setting ECO_CORNERS "SS FF"]
+set eco_spef        [eco_setting ECO_SPEF ${eco_stage}_pre]
+set eco_repairs     [eco_setting ECO_REPAIRS "hold design setup hold"]
+set eco_route_on    [eco_setting ECO_ROUTE 1]
+set eco_setup_out   [eco_setting ECO_SETUP_OUT ""]
+set eco_setup_in    [eco_setting ECO_SETUP_IN ""]
+puts "eco: $eco_phase, $eco_from.odb to $eco_stage.odb, constraints $eco_mode.sdc, corners $eco_corners,\
+    repairs $eco_repairs, steps [expr {$eco_steps eq "" ? "none" : $eco_steps}]"
 if {$eco_steps ne "" && ![file isfile $eco_steps]} {
     error "eco: step file $eco_steps not found"
 }
 
 read_db $out/$eco_from.odb
-read_repair_corners {SS FF}
+read_repair_corners $eco_corners
 apply_settings
 set ::clock_tree_built 1
 read_mode_sdc $eco_mode
@@ -55,14 +63,16 @@ define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
 if {$eco_phase eq "parasitics"} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out/${eco_stage}_pre.spef
-    read_spef -corner SS $out/${eco_stage}_pre.spef
-    read_spef -corner FF $out/${eco_stage}_pre.spef
+    foreach eco_corner $eco_corners {
+        read_spef -corner $eco_corner $out/${eco_stage}_pre.spef
+    }
     report_worst_paths ${eco_stage}_pre 10
     write_figures ${eco_stage}_pre
     exit
 }
-read_spef -corner SS $out/${eco_stage}_pre.spef
-read_spef -corner FF $out/${eco_stage}_pre.spef
+foreach eco_corner $eco_corners {
+    read_spef -corner $eco_corner $out/$eco_spef.spef
+}
 
 # A net's signature: the pins on it, with their cell, master and place.
 proc eco_signatures {} {
@@ -111,7 +121,7 @@ proc eco_hold_cell {shortfall setup reserve} {
     return $chosen
 }
 
-proc eco_hold_endpoints {margin reserve} {
+proc eco_hold_pins {} {
     set block [ord::get_db_block]
     set pins [concat [get_pins -hierarchical */D] [get_pins -hierarchical */SI]]
     foreach inst [$block getInsts] {
@@ -124,15 +134,78 @@ proc eco_hold_endpoints {margin reserve} {
             }
         }
     }
+    return $pins
+}
+
+# A hold session times the fast corner alone, so the setup slack that
+# guards its delay cells is read at SS in the session before it and
+# passed on in a file, one endpoint a line.
+set ::eco_setup_slack [dict create]
+if {$eco_setup_in ne ""} {
+    set handle [open $eco_setup_in]
+    while {[gets $handle line] >= 0} {
+        if {[llength $line] != 2} {
+            error "eco: unparsed line in $eco_setup_in: $line"
+        }
+        dict set ::eco_setup_slack {*}$line
+    }
+    close $handle
+    puts "eco: setup slack at SS of [dict size $::eco_setup_slack] endpoints from $eco_setup_in"
+}
+
+proc eco_setup_slack {pin} {
+    if {[dict size $::eco_setup_slack] == 0} {
+        return [get_property $pin slack_max]
+    }
+    set name [get_full_name $pin]
+    if {![dict exists $::eco_setup_slack $name]} {
+        error "eco: no setup slack at SS for $name"
+    }
+    return [dict get $::eco_setup_slack $name]
+}
+
+# Flat timing reads paths into and out of a partition worse than the
+# partition's views do (up to 8.8 ps at FF in release 1.2), so those
+# endpoints take the gap on top of the margin.
+proc eco_partition_path {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        return 1
+    }
+    set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+    if {$path eq ""} {
+        return 0
+    }
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+        return 0
+    }
+    set start_iterm [sta::sta_to_db_pin $start]
+    return [expr {$start_iterm ne "NULL" && [[[$start_iterm getInst] getMaster] isBlock]}]
+}
+
+proc eco_hold_endpoints {margin reserve} {
+    set block [ord::get_db_block]
     set inserted 0
     set skipped 0
-    foreach pin $pins {
+    set gapped 0
+    foreach pin [eco_hold_pins] {
         set hold [get_property $pin slack_min]
-        if {$hold eq "INF" || $hold >= $margin} {
+        if {$hold eq "INF" || $hold >= $margin + $::eco_hold_gap} {
             continue
         }
-        set setup [get_property $pin slack_max]
-        set cell [eco_hold_cell [expr {$margin - $hold}] $setup $reserve]
+        set margin_here $margin
+        if {$::eco_hold_gap > 0 && [eco_partition_path $pin]} {
+            set margin_here [expr {$margin + $::eco_hold_gap}]
+        }
+        if {$hold >= $margin_here} {
+            continue
+        }
+        if {$hold >= $margin} {
+            incr gapped
+        }
+        set setup [eco_setup_slack $pin]
+        set cell [eco_hold_cell [expr {$margin_here - $hold}] $setup $reserve]
         if {$cell eq ""} {
             incr skipped
             continue
@@ -156,8 +229,15 @@ proc eco_hold_endpoints {margin reserve} {
         insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [list $pin] -location [list $x $y] \
             -buffer_name eco_hold_$::eco_hold_count -net_name eco_hold_net_$::eco_hold_count
         incr inserted
+
+        # The slack read at SS is charged with the new cell's slow delay.
+        if {[dict size $::eco_setup_slack] && $setup ne "INF"} {
+            set slow [lindex $::eco_hold_cells [expr {[lsearch $::eco_hold_cells $cell] + 2}]]
+            dict set ::eco_setup_slack [get_full_name $pin] [expr {$setup - $slow}]
+        }
     }
-    puts "eco: $inserted hold delay cells inserted, $skipped endpoints below the margin without setup room"
+    puts "eco: $inserted hold delay cells inserted ($gapped for the partition gap alone),\
+        $skipped endpoints below the margin without setup room"
     return $inserted
 }
 
@@ -217,25 +297,46 @@ proc eco_hold_rounds {margin} {
 foreach pattern $clock_hold_cells {
     unset_dont_use [get_lib_cells */$pattern]
 }
-eco_hold_rounds $eco_hold_margin
-report_checks -path_delay min -group_path_count 10 -digits 1 > $out/reports/${eco_stage}_hold_cells.rpt
 
-# Then slew, capacitance and setup. Their nets are timed from the wire load
-# once changed, so the session's figures after this point are rough; the
-# extraction at the end of the stage gives the real ones.
-repair_design
-repair_timing -setup -setup_margin $clock_setup_margin
-
-# Hold again after the slew repair. repair_design buffers the heavy side of
-# a register output and leaves the scan leg alone on a light net, whose
-# arrival is then earlier: in run g23 eight register inputs lost 13 to 24 ps
-# so, and two scan inputs missed at sign-off. The session still times the
-# split net with its old extracted wire (3.8 fF on u_read/_0349_ against
-# 0.4 fF once routed), so it reads such a leg 5 to 10 ps late (run g24), and
-# the hold margin has to cover that.
-eco_hold_rounds $eco_hold_margin
-report_checks -path_delay min -group_path_count 10 -digits 1 > $out/reports/${eco_stage}_hold_cells_repaired.rpt
+# Slew, capacitance and setup come between the two hold passes by default.
+# Their nets are timed from the wire load once changed, so the session's
+# figures after them are rough; the extraction at the end of the stage
+# gives the real ones. The second hold pass covers what the slew repair
+# took away: repair_design buffers the heavy side of a register output and
+# leaves the scan leg alone on a light net, whose arrival is then earlier
+# (in run g23 eight register inputs lost 13 to 24 ps so). The session still
+# times the split net with its old extracted wire, so it reads such a leg 5
+# to 10 ps late (run g24), and the hold margin has to cover that.
+set eco_pass 0
+foreach repair $eco_repairs {
+    switch -- $repair {
+        hold {
+            eco_hold_rounds $eco_hold_margin
+            report_checks -path_delay min -group_path_count 10 -digits 1 \
+                > $out/reports/${eco_stage}_hold_cells_$eco_pass.rpt
+        }
+        design {
+            repair_design
+        }
+        setup {
+            repair_timing -setup -setup_margin $clock_setup_margin
+        }
+        default {
+            error "eco: unknown repair $repair"
+        }
+    }
+    incr eco_pass
+}
 report_worst_paths ${eco_stage}_repaired 10
+
+if {$eco_setup_out ne ""} {
+    set handle [open $eco_setup_out w]
+    foreach pin [eco_hold_pins] {
+        puts $handle [list [get_full_name $pin] [get_property $pin slack_max]]
+    }
+    close $handle
+    puts "eco: setup slack of every hold endpoint written to $eco_setup_out"
+}
 
 # Only new and resized cells move.
 set locked [eco_lock_unchanged $eco_cells_before]
@@ -273,6 +374,17 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $emptied empty nets removed"
+
+# A session without the detailed route leaves its changed nets with guides
+# and no wires, for the next session of the stage to route.
+if {[file isfile flow/$block/hold_count.tcl]} {
+    source flow/$block/hold_count.tcl
+    report_hold_cells $eco_stage
+}
+if {!$eco_route_on} {
+    save_stage $eco_stage
+    exit
+}
 
 # Read back from the database, a routed clock net is checked against its
 # non-default rule (double spacing) at the cell pins, which the route
@@ -323,7 +435,7 @@ proc eco_access_nets {pin_names report} {
     }
 
     if {$report eq ""} {
-        return [lsort -unique $nets]
+        return [eco_by_name $nets]
     }
     set dbu  [$block getDbUnitsPerMicron]
     set halo [expr {$dbu * 1.0}]
@@ -354,7 +466,18 @@ proc eco_access_nets {pin_names report} {
         }
     }
     close $handle
-    return [lsort -unique $nets]
+    return [eco_by_name $nets]
+}
+
+# Nets once each, in order of name. Sorting the handles themselves orders
+# them by memory address, which changed the bytes of a retried route from
+# one build to the next (run t17).
+proc eco_by_name {nets} {
+    set named [dict create]
+    foreach net $nets {
+        dict set named [$net getName] $net
+    }
+    return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
 }
 
 # The newest per-iteration marker report that the stopped route wrote.
@@ -446,7 +569,8 @@ proc eco_route {options} {
             }
             lappend names [$net getName]
         }
-        global_route -end_incremental
+        global_route -end_incremental \
+            -congestion_report_file $out/reports/${eco_stage}_congestion_retry[expr {$retry + 1}].rpt
         if {$unguided ne ""} {
             error "eco: no route guides on [join $unguided { }]"
         }
@@ -492,6 +616,7 @@ if {![design_is_routed]} {
     error "eco: nets left unrouted"
 }
 save_stage $eco_stage
+write_verilog $out/$eco_stage.v
 
 # ================================================================ after
 # The database is saved, so the extraction's rewrite of the wires stays in

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
-# eco_steps.tcl : agate_rdx steps ahead of the ECO repairs
+# post_leaves.tcl : later routed stages, leaf drivers sized and slow nets
 # ----------------------------------------------------------------------------
 
-source flow/agate_rdx/eco_clock_balance.tcl
-source flow/agate_rdx/eco_hold_trim.tcl
+source flow/agate_rdx/eco_clock_leaf_size.tcl
+source flow/agate_rdx/post_nets.tcl

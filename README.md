@@ -89,6 +89,14 @@ misses stand in `signoff/pending` with their cause, so `make signoff`
 exits non-zero on them alone. `make handoff` on the release folder wrote
 the four hand-off folders (`runs/t19.rst`).
 
+Release 2.0 is in progress on main (run t20, `runs/t20.rst`). Both
+partitions were rebuilt and signed off with `--record` in the checkout
+(`rdx_group` SIGNOFF PASS, 28 passed, and `rdx_group_b` SIGNOFF PASS, 29
+passed, `record` not applicable under `--record`), and their rows in
+`runs/signoff.csv` came out equal to release 1.2's. The A top with its new
+stages has been built through the global route. Its detailed route, routed
+stages and sign-off, and the B top on it, have not run yet.
+
 ## Targets and results
 
 The table gives each target of the specification against the measured
@@ -145,22 +153,13 @@ The following is open or known to be weak. Each sign-off miss stands in
 `signoff/pending` with its figure from the last run that measured it; the
 project's own rows there carry the rest.
 
-- Flat timing of the A top: setup -23 ps at SS in release 1.2 (run t19, the
-  same as t16; `scan_in[7]` into `u_group1`), a path that timing through the partition's views meets. Inside the
-  partition the chain's first scan input sits behind an HB4xp67 hold cell
-  whose delay grows with the slew of the top's wire (146 to 189 ps at SS
-  flat), which the partition's views, written with a sharp edge, do not
-  show. Four attempts missed: sizing the top's buffers (rounds 8 and 10),
-  buffers spread along the wires (trial t15a, -40.8 ps) and a buffer in
-  front of each partition scan pin (trial t15b, views -49.2 ps); round 12's
-  slew repair put a BUFx2 on `u_group1`'s scan wire, which cost `scan_in[7]`
-  28 ps. The cure lies in the partition (no delay cell first on a scan
-  input that the top feeds from far away) or in views written with the
-  top's slew at those pins; both need the partition and the top rebuilt.
-- Flat timing of the B top reads the same scan input path into `u_group1`
-  3.1 ps short at SS in release 1.2 (run t19, the same as t18 B; -26 ps in
-  t17 B), a pending row under A's cause. The B wire step repeated that scan wire, which took 23 ps
-  off the flat miss; timing through the views reads the path at +19.1 ps.
+- Flat timing misses setup in release 1.2 in both steppings (A -23 ps, B
+  -3.1 ps at SS, run t19), on the scan input path from `scan_in[7]` into
+  `u_group1`, which carries no function in `func`. Main's `func.sdc`
+  declares setup from `scan_in` and to `scan_out` false, with hold kept and
+  each reason written beside it, and `make scan-proof` proves the
+  exception (specification, section 8.6). The pending rows stay until
+  flat timing reads release 2.0's layouts, which are not built yet.
 - The B wire step routes its nets in guides that it writes itself, because
   the global router, asked for a changed net in an ECO, put long nets on M2
   to M5 at up to twice their length. The detailed router took M5 rather
@@ -174,34 +173,33 @@ project's own rows there carry the rest.
   earlier stage read "inputs unchanged, kept". The commits between them
   change only the B wire step's files and records. No release has yet been
   built from an empty folder at one commit without a stop.
-- `make signoff` runs each partition's sign-off run twice (about 20
-  minutes in all): `signoff-layouts` runs it, and `signoff-top` and
-  `signoff-top-b`, called as make calls of their own, depend on it again.
-  Sign-off runs are not kept by hash, so a resumed call runs them again
-  too.
-- The A top's rounds from the thirteenth on differ in bytes from one build
-  to the next: the routine DRT-1231 retry in `flow/lib/stage_eco.tcl`
-  sorts the nets whose wires it destroys by their object handles, which
-  are memory addresses. The release's figures came out equal to the main
-  build's to the last digit. The stage keeps its content, since A's
-  release stages read it.
-- The A top's layout was first built stage by stage over several sessions in one
-  cache folder, each stage rebuilt when its inputs' content changed; release
-  1.2 rebuilt every stage from an empty folder. The tree stage was put
-  back to its t12 form so that the layout stands; its fix for the tile
-  SRAMs' clock (skip gated leaves) waits for the next rebuild, and the
-  second ECO round's step stands in for it.
+- Release 1.2's `make signoff` ran each partition's sign-off run twice
+  (about 20 minutes); main's runs each level's once, and runs the two
+  steppings' project checks side by side. That has not yet been run end to
+  end.
+- Release 1.2's A top reached its figures through fourteen ECO rounds after
+  its detailed route (about six hours in run t19), whose rounds from the
+  thirteenth on differ in bytes from one build to the next, because the
+  DRT-1231 retry sorted nets by object handle. Main's A flow puts what the
+  rounds learned into the tree and global-route stages and follows the
+  detailed route with three routed stages (specification, sections 8.4 and
+  8.5), which order every retry by net name, repair hold at FF alone and
+  write every incremental global route's congestion report to a named
+  file. Run t20 built it through the global route (setup +17.5 ps, no
+  overflow, no clock pin over 150 ps on the global routes); its routed
+  figures, the build time from floorplan to final (about 3.5 hours aimed
+  at, 7.4 hours in t19) and two builds' bytes have not been measured.
+  Run t20's machine ran the partition's route 2.9 times slower than run
+  t19's.
 - During release 1.1's A run its coverage compile was held twice with
   SIGSTOP (50 minutes in all) while the B top's ECO route ran beside it,
   and the kernel killed one B ECO for memory (`runs/t16.rst`); the checks
   that ran read PASS.
-- Each ECO round's own hold repair, timed with SS and FF loaded together,
-  adds 130 to 160 hold cells that sign-off, one corner a session, does not
-  ask for; the routine DRT-1231 retry adds about 20 minutes to each round.
-  An incremental global route in the ECO steps writes its
-  congestion report to a file with a garbled name in the working folder:
-  seen once in the project checkout and three times in release 1.2's clone
-  (left there, untracked).
+- In release 1.2 each ECO round's own hold repair, timed with SS and FF
+  loaded together, added 130 to 160 hold cells that sign-off, one corner a
+  session, does not ask for, and an incremental global route in the ECO
+  steps wrote its congestion report to a file with a garbled name in the
+  working folder.
 - Two of the top's mutants cannot be caught at the top: the reset value of
   the router's last grant is overwritten before it selects anything
   (specification, section 2), and the stuck end-code test in `u_group2`'s
@@ -265,7 +263,7 @@ coverage), and the top's mutants check (542 s) is the longest part of CI.
 
 The sign-off command is:
 
-    make -j2 THREADS=8 THREADS_TOP=10 SIGNOFF_JOBS=4 SIGNOFF_JOBS_TOP=5 signoff
+    make -j2 THREADS=8 THREADS_TOP=13 SIGNOFF_JOBS=4 SIGNOFF_JOBS_TOP=5 signoff
 
 (`SIGNOFF_FLAGS=--release` makes each sign-off run a release run.) It first
 builds both levels of both steppings to GDS with their views (`views-top`,
@@ -274,11 +272,15 @@ builds both levels of both steppings to GDS with their views (`views-top`,
 exist. Then it runs `signoff run` on the A top and, once that has ended, on
 the B top, because a top's detailed route takes about 20 GB and the machine
 has 47 GB. Then it runs the project's checks:
-`scan-shift-group`, `scan-shift-top`, `flat-timing`, `clock-report`,
+`scan-shift-group`, `scan-shift-top`, `scan-proof` (with `scan_en` and
+`test_mode` at 0, no `scan_in` bit reaches a flop's next state, a clock-gate
+enable, a macro or an output, and each `scan_out` is one flop's output
+through buffers, on the final netlists of both levels; the reason for
+func.sdc's setup false paths on the scan ports), `flat-timing`, `clock-report`,
 `layout-metrics`, `ir-sum`, `pdn-vias` (every rail of the top joined to its
 straps), `ir-map` (the top's IR map, `runs/agate_rdx_ir.png`) and `xcheck`,
 and the B checks (`make signoff-b-checks`: `check-group-b`, `check-top-b`,
-`scan-shift-group-b`, `scan-shift-top-b`, `flat-timing-b`,
+`scan-shift-group-b`, `scan-shift-top-b`, `scan-proof-b`, `flat-timing-b`,
 `clock-report-b`, `layout-metrics-b`, `ir-sum-b`; `make signoff-b` builds
 and signs off the B stepping of both levels alone). Every part runs even
 when an earlier one fails, and the target fails if any did. THREADS is
@@ -286,7 +288,7 @@ pinned in each stage's stamp, so a stage reruns when its inputs' content or
 its thread count changes. Each stage prints its start, end and elapsed time.
 
 From an empty build folder the command rebuilds both partitions, the A top
-through its fourteen ECO rounds, the B top through its five rounds and its
+through its three routed stages, the B top through its five rounds and its
 wire step, and four sign-off runs,
 which takes longer than a working session. Where it is stopped, the same
 command at the same commit on the same build folder resumes from the stages
@@ -294,25 +296,23 @@ already done, by content hash.
 
 The top's back end runs in these stages: `cts-tree-top` (the builder's
 register tree with the partitions, tiles and `clk_reg_out` taken off),
-`cts-branch-top` (trunk, partition branches, divider, tiles, port),
-`cts-top` (leaf trim and partition balance), `grt-top` (global route, slew
-and setup repair), `route-top` (hold repair at FF alone, detailed route),
-`eco-top` (on the extracted routes: the clock balanced again, the route
-stage's surplus hold cells taken out, hold, slew and setup repaired, then an
-incremental route; `TOP_ECO_STEPS`), `eco2-top` (tile SRAM clocks off gated
-branches), `eco3-top` and `eco4-top` (slow drivers and clock cells sized on
-the extraction, the clock window, long nets cut), `eco5-top` and `eco7-top`
-(hold and setup alone), `eco6-top` (clock chains that crossed a partition
-fed again along the spine and the channel), `eco8-top` (port drivers, tie
-cells, scan paths, clock leaves rebuilt), `eco9-top` (the rebuilt leaves
-sized), `eco10-top` (hold cells made smaller, scan input paths),
-`eco11-top` (slow drivers sized, buffer chains trimmed), `eco12-top`
-(nets round a partition taken through the spine with buffers), `eco13-top`
-(the last slow drivers sized or buffered), `eco14-top` (the last slow nets
-cut at their bend) and `final-top`,
-each round on the extraction of the one before (the specification, section
-8.4). The partition keeps the shared stages in `flow/lib/`. The B top is
-built from A's fourteenth round by `eco-top-b` to `eco5-top-b`, five rounds
+`cts-branch-top` (trunk, partition branches, divider, each tile SRAM on the
+nearest ungated register leaf, port), `cts-top` (leaf nets rebuilt by
+geometry, tree and leaf drivers sized to clock-slew aims, leaf trim and
+partition balance, aimed at the offsets that the extraction showed),
+`grt-top` (tied ports given tie cells of their own, nets round a partition
+taken through the spine, slew repaired with a quarter of the limit in hand,
+setup on the global routes), `route-top` (hold at FF alone, detailed
+route), three routed stages `post1-top` to `post3-top` and `final-top`.
+Each routed stage works on the extraction of the one before, in a session
+at SS alone (the tree balanced again in the first, leaf drivers sized in
+the others, slow nets sized, buffered or cut, slew and setup) and a
+session at FF alone (surplus hold cells taken out, hold repaired with a
+margin that is larger at partition pins, every changed net routed), and
+counts its hold cells. `make flat-hold-post2` reads flat hold at FF
+before the last stage (the specification, sections 8.4 and 8.5). The
+partition keeps the shared stages in `flow/lib/`. The B top is
+built from A's last routed stage by `eco-top-b` to `eco5-top-b`, five rounds
 of `flow/agate_rdx/stage_eco_b.tcl` (timing lists one mode and corner a
 session, hold and slew repair with every unchanged cell locked, extraction;
 the specification, section 8.6), `eco6-top-b` (the wires that those
@@ -321,9 +321,9 @@ their own or repeated; `flow/agate_rdx/stage_promote_b.tcl`) and
 `final-top-b`.
 
 Other targets: `make place-group`, `make place-top`, `make route-top`,
-`make final-top` (implementation by stage), `make eco-group` and `make
-eco-top` (the ECO round on a routed database; `ECO_FROM`, `ECO_STAGE`,
-`ECO_VARIANT`, `ECO_STEPS`, `ECO_ROUTE_RETRIES`), `make picture-top-final`, `make clock-picture`,
+`make final-top` (implementation by stage), `make eco-group` (an ECO
+round on the routed partition; `ECO_FROM`, `ECO_STAGE`, `ECO_VARIANT`,
+`ECO_STEPS`, `ECO_ROUTE_RETRIES`), `make picture-top-final`, `make clock-picture`,
 `make pdn-selftest`, `make stepping-b-selftest`, `make views-group-b`,
 `make signoff-group-b`, `make check-group-b`, `make partition-hold-gap`
 (hold at FF through the partitions' views against flat timing, on each
