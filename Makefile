@@ -257,7 +257,7 @@ define top_post_stage
 	@$(STAGE) --name $(TOP)/$(2) --log $(TOP)/logs/$(2).log \
 	    --inputs $(TOP)/$(2)_slow.odb $(TOP)/$(2)_pre.spef $(TOP)/reports/$(2)_setup_slack.txt $(GROUP_VIEWS) \
 	             $(TOP_LIB) $(BACK_LIB) flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/post_hold.tcl \
-	             flow/agate_rdx/eco_hold_trim.tcl flow/agate_rdx/hold_count.tcl \
+	             flow/agate_rdx/eco_hold_trim.tcl flow/agate_rdx/eco_hold_downsize.tcl flow/agate_rdx/hold_count.tcl \
 	    --outputs $(TOP)/$(2).odb $(TOP)/$(2).spef $(TOP_RUN) \
 	    ECO_FROM=$(2)_slow ECO_STAGE=$(2) ECO_SPEF=$(2)_pre ECO_CORNERS=FF ECO_STEPS=flow/agate_rdx/post_hold.tcl \
 	    ECO_REPAIRS=hold ECO_HOLD_GAP=$(POST_HOLD_GAP) ECO_SETUP_IN=$(TOP)/reports/$(2)_setup_slack.txt \

@@ -78,3 +78,4 @@ t20,rdx_group_b,final,22.5,0.0,8.9,0,0,3778.3,24761,layout of g24 rebuilt; sign-
 t20,agate_rdx,cts,,,,,,,,tree stage trial: tree nets with the builder's rule skipped; GRT read 297 ps at clkbuf_leaf_43_clk_regs/A and 8 leaf buffer inputs over 150 ps; setup +6.1 ps at GRT; not kept
 t20,agate_rdx,cts,,,,,,,,tree stage trial: 40 ps aim with a split every pass; 145 tree buffers; window top 654.1 ps over the 600 ps insertion limit; stopped in the trim
 t20,agate_rdx,grt,17.5,0.0,,0,,6162.7,36024,new tree stage (51 tree buffers on Ls off the blocks; 1708 trim buffers) and global-route stage (53 port tie cells; 19 nets through the spine with 64 buffers; slew margin 25%; 289 drivers sized on the global routes); 6 pins over 150 ps at SS on the global routes; no clock pin over; no overflow
+t20,agate_rdx,grt,65.0,0.0,-11.8,,,7080.0,45012,route stage hold at FF alone on placement parasitics stopped at the buffer limit (RSZ-0060): 8340 endpoints short 8099 cells inserted; 8988 hold cells 12.96% of the standard-cell area; figures of the FF-only session

@@ -108,6 +108,28 @@ Clock pins over 150 ps            not recorded        0
 Cells after the stage             35,074 (tree)       36,024
 ================================  ==================  ==================
 
+Route stage
+-----------
+
+Hold was repaired with the FF corner alone on placement parasitics, to the
+10 ps margin, as in run t19. The resizer found 8,340 endpoints short and
+stopped at its buffer limit (RSZ-0060) after 8,099 cells, with hold at
+-11.8 ps at FF; the stage's count (``reports/6_grt_hold_cells.txt``) reads
+8,988 hold cells, 917.3 um2, 12.96% of the standard-cell area, against the
+10% limit, and 45,012 cells in all (42,973 in t19, where the same repair
+stopped at 7,907 cells). The first routed stage trims and sizes those cells
+on the extraction (``eco_hold_trim.tcl``, and ``eco_hold_downsize.tcl``,
+which is back in the flow for this), but a repair that stops at a limit
+rather than at its margin is the first thing to mend in the next build of
+this stage.
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 8340 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 8099 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   hold: 6_grt, 8988 hold cells, 917.3 um2, 12.96% of the standard-cell area
+
 Stage times
 -----------
 
@@ -124,7 +146,7 @@ detailed route                  4,215        started 23:29 UTC
 Open after this run
 -------------------
 
-The detailed route, the three routed stages, the final stage and the top's
-sign-off have not run on these stages, so no figure of the routed A top,
-its hold cells or its clock report exists yet, nor the proof and flat
+The three routed stages, the final stage and the top's sign-off have not
+run on these stages, so no figure of the routed A top or its clock report
+exists yet, nor the proof and flat
 timing on final netlists. The B top has not been rebuilt on the new A.

@@ -10,7 +10,8 @@
 # repair that follows inserts cells wherever a path then falls short.
 
 # Paths at partition pins keep the stage's gap on top of the margin.
-set trim_margin [expr {$eco_hold_margin + ([info exists eco_hold_gap] ? $eco_hold_gap : 0) + 5.0}]
+set trim_margin [expr {$eco_hold_margin + 5.0}]
+set trim_gap    [expr {[info exists eco_hold_gap] ? $eco_hold_gap : 0}]
 set trim_rounds 3
 set trim_total 0
 
@@ -34,6 +35,9 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
         }
         set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
         if {$slack - $delay < $trim_margin} {
+            continue
+        }
+        if {$trim_gap > 0 && $slack - $delay < $trim_margin + $trim_gap && [eco_through_partition $output]} {
             continue
         }
         lappend chosen $name

@@ -184,6 +184,24 @@ proc eco_partition_path {pin} {
     return [expr {$start_iterm ne "NULL" && [[[$start_iterm getInst] getMaster] isBlock]}]
 }
 
+# Whether the worst hold path through a pin starts or ends at a partition.
+proc eco_through_partition {pin} {
+    set path [lindex [find_timing_paths -through $pin -path_delay min] 0]
+    if {$path eq ""} {
+        return 0
+    }
+    foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+        if {[get_property $end is_port]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $end]
+        if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc eco_hold_endpoints {margin reserve} {
     set block [ord::get_db_block]
     set inserted 0
