@@ -250,8 +250,10 @@ of the three.
 CI is meant to finish within 20 minutes. From an empty build folder with an
 empty HOME, `.ci/run` passed in 2,748 s at fd6c6c8 and in 558 s at b4a68ef,
 with other jobs running on the machine both times, in 469 s at 615dc1c
-(run at a lower priority beside the release run), and in 471 s at 75534b3
-(release 1.2's record, on an otherwise idle machine). At fd6c6c8 the top
+(run at a lower priority beside the release run), in 471 s at 75534b3
+(release 1.2's record, on an otherwise idle machine), and in 1,586 s at
+96b84a2 (at a lower priority beside the top's detailed route of run t20,
+on a machine that routes about 2.9 times slower). At fd6c6c8 the top
 bench's main initial block became one Verilator C++ file of 372 MB (612 MB
 with line coverage), which took 31 to 46 minutes to compile on one core in
 that run and 18 GB of memory for the coverage build. Verilator inlines every
