@@ -79,3 +79,4 @@ t20,agate_rdx,cts,,,,,,,,tree stage trial: tree nets with the builder's rule ski
 t20,agate_rdx,cts,,,,,,,,tree stage trial: 40 ps aim with a split every pass; 145 tree buffers; window top 654.1 ps over the 600 ps insertion limit; stopped in the trim
 t20,agate_rdx,grt,17.5,0.0,,0,,6162.7,36024,new tree stage (51 tree buffers on Ls off the blocks; 1708 trim buffers) and global-route stage (53 port tie cells; 19 nets through the spine with 64 buffers; slew margin 25%; 289 drivers sized on the global routes); 6 pins over 150 ps at SS on the global routes; no clock pin over; no overflow
 t20,agate_rdx,grt,65.0,0.0,-11.8,,,7080.0,45012,route stage hold at FF alone on placement parasitics stopped at the buffer limit (RSZ-0060): 8340 endpoints short 8099 cells inserted; 8988 hold cells 12.96% of the standard-cell area; figures of the FF-only session
+t20,agate_rdx,route,,,,0,24,,,detailed route from 23:29 UTC at 13 threads: 17474 markers after iteration 0 (30 min) 3495 after 1 188 after 3 38 after 6; stalled at 24 to 28 Rect Only markers on the trunk and partition branch nets (double width) near (92.5 133.8) um through iteration 20 at 03:30 UTC; not ended in the session

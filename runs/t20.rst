@@ -130,6 +130,17 @@ this stage.
    [ERROR RSZ-0060] Max buffer count reached.
    hold: 6_grt, 8988 hold cells, 917.3 um2, 12.96% of the standard-cell area
 
+The detailed route started at 23:29 UTC with 13 threads. After iteration 0
+(30 minutes) it read 17,474 markers, 3,495 after the first iteration, 188
+after the third and 38 after the sixth. From then on it stalled: at 03:30
+UTC, in its twentieth iteration, 24 to 28 markers remained, every one of
+them "Rect Only" on the trunk's double-width nets and the partition
+branches (``clknet_trunk_tap``, ``clknet_trunk_lower``,
+``clknet_trunk_entry``, ``clknet_clk_group_0`` and ``_1``, ``clk``), at
+jogs near (92.5, 133.8) um west of the tap. Run t19's route stage routed the
+same trunk clean; what moved the jogs in t20 has not been found. The
+session ended before the route did, so the stage has no output.
+
 Stage times
 -----------
 
@@ -140,13 +151,13 @@ floorplan, grid                 7, 31        22, 66
 placement                       397          1,098
 tree (builder, branches, rest)  35, 6, 63    115, 17, 372
 global route                    305          789
-detailed route                  4,215        started 23:29 UTC
+detailed route                  4,215        over 14,400, not ended
 ==============================  ===========  ==========================
 
 Open after this run
 -------------------
 
-The three routed stages, the final stage and the top's sign-off have not
-run on these stages, so no figure of the routed A top or its clock report
+The detailed route did not end, and the three routed stages, the final
+stage and the top's sign-off have not run on these stages, so no figure of the routed A top or its clock report
 exists yet, nor the proof and flat
 timing on final netlists. The B top has not been rebuilt on the new A.
