@@ -190,7 +190,11 @@ project's own rows there carry the rest.
   figures, the build time from floorplan to final (about 3.5 hours aimed
   at, 7.4 hours in t19) and two builds' bytes have not been measured.
   Run t20's machine ran the partition's route 2.9 times slower than run
-  t19's.
+  t19's. Its route stage's hold repair stopped at the resizer's buffer
+  limit with 12.96% of the cell area in hold cells (limit 10%), and its
+  detailed route stalled at 24 to 28 "Rect Only" markers on the trunk's
+  double-width nets after four hours, so the new stages are not yet proved
+  past global route (`runs/t20.rst`).
 - During release 1.1's A run its coverage compile was held twice with
   SIGSTOP (50 minutes in all) while the B top's ECO route ran beside it,
   and the kernel killed one B ECO for memory (`runs/t16.rst`); the checks
