@@ -12,7 +12,6 @@
     "rtl/rdx_grp_port.sv",
     "rtl/rdx_group.sv",
     "rtl/rdx_reset_sync.sv",
-    "rtl/rdx_sync.sv",
     "rtl/rdx_clock_gate.sv",
     "rtl/rdx_clk_div.sv",
     "rtl/rdx_sram_256x256.sv",

@@ -83,9 +83,9 @@ module rdx_regs (
   localparam logic [31:0] ID_VALUE        = 32'h5244_5801;
 
   // A partition shows a cfg_ pulse on its stat_ pins four core cycles later,
-  // and capture and compare add two. Commands therefore wait seven cycles
-  // after one that changed a partition, and after core reset, to avoid
-  // deciding on stale status.
+  // and capture and compare add two. Commands and core-backed reads
+  // therefore wait seven cycles after a command that changed a partition,
+  // and after core reset, to avoid acting on stale status.
   localparam logic [2:0]  SETTLE_CYCLES   = 3'd7;
 
   function automatic logic is_core_backed(input logic [11:2] addr);
@@ -181,6 +181,7 @@ module rdx_regs (
   logic [3:0]   err_valid_q;
   logic [3:0]   inj_pending_q;
   logic [3:0]   overflow_q;
+  logic         read_settled;
 
   assign write_core_backed = is_core_backed(write_addr_q);
   assign read_core_backed  = is_core_backed(read_addr_q);
@@ -268,6 +269,10 @@ module rdx_regs (
   // Read channel
   // --------------------------------------------------------------------------
 
+  // A core-backed read is answered only once the status has settled after a
+  // command, so that one read never joins the new pass state with the old
+  // halves. ERRWORD shows its index only while VALID is set, because the
+  // partition keeps the last index after START clears VALID.
   always_ff @(posedge clk_reg) begin
     if (!reg_level_n) begin
       read_state   <= READ_IDLE;
@@ -285,7 +290,7 @@ module rdx_regs (
         end
         READ_ACCEPT: begin
           read_ready_q <= 1'b0;
-          if (core_rst_n || !read_core_backed) begin
+          if (!read_core_backed || (core_rst_n && read_settled)) begin
             read_data_q <= read_value;
             rvalid_q    <= 1'b1;
             read_state  <= READ_RESPONSE;
@@ -332,7 +337,7 @@ module rdx_regs (
           read_value[15:0] = corrected_q[16*group +: 16];
         end
         if (read_addr_q[11:6] == 6'h01 && read_addr_q[3:2] == 2'd1) begin
-          read_value[8:0] = err_word_q[9*group +: 9];
+          read_value[8:0] = err_valid_q[group] ? err_word_q[9*group +: 9] : 9'd0;
           read_value[16]  = err_valid_q[group];
         end
       end
@@ -509,6 +514,8 @@ module rdx_regs (
       end
     end
   end
+
+  assign read_settled = (settle_q == 3'd0);
 
   // --------------------------------------------------------------------------
   // Pass state
