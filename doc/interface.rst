@@ -86,17 +86,22 @@ data. There are no protection signals, and address bits 1 and 0 are ignored.
 ``s_axil_awready`` and ``s_axil_wready`` rise together, only when both
 ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, so the slave takes a write
 address and its data in one cycle. One write and one read can be outstanding at
-once. When a write and a read arrive together, their order is free: the read
-returns either the old or the new value. Every response is OKAY. A read of an
-unmapped address returns zero, and a write to one is ignored.
+once. When a write and a read arrive together, their order is free. A read taken
+before a write is taken returns the old value, one taken after the write's
+response returns the new value, and one taken in between returns either. Every
+response is OKAY. A read of an unmapped address returns zero, and a write to one
+is ignored.
 
 A write updates only the bytes whose ``s_axil_wstrb`` bit is set. A command
 register (``CTRL``, ``INJ_CTRL``) acts only when byte 0 is strobed.
 
-While the core is in reset, an access to a core-backed address (section 4) is
-held: a write completes (``s_axil_bvalid``) only after the core leaves reset and
-then takes effect, and a read returns data only after the core leaves reset. An
-access to a register-domain address is answered as usual.
+An access to a core-backed address (section 4) taken at or before the
+``clk_reg`` edge at which the core enters reset counts as before the reset, and
+its response can come while the core is in reset. Every later access to such an
+address is held. Its command acts, and its response (``s_axil_bvalid``) or read
+data is given, only after the core leaves reset. The edges are given in the
+Agate-RDX specification, section 7.2. An access to a register-domain address is
+answered as usual.
 
 3. Stream contents
 ==================
@@ -138,7 +143,7 @@ tile, which is column 256k+255 or the last column of the pass.
 
 The registers are given below. The domain column tells whether a register lives
 in the register domain (R) or is backed by the core (C). Accesses to core-backed
-registers are held while the core is in reset (section 2.2).
+registers taken after the core enters reset are held (section 2.2).
 
 ======  ===============  ====  ======  ==============================================
 Offset  Name             Dom.  Access  Fields
@@ -167,8 +172,9 @@ Offset  Name             Dom.  Access  Fields
 0x074   ``G3_ERRWORD``   C     RO      as for group 0
 ======  ===============  ====  ======  ==============================================
 
-Write-only registers read as zero. Every register resets to zero, except ``ID``.
-``CORRECTED`` and ``ERRWORD`` are cleared by an accepted ``START``.
+Write-only registers read as zero. Bits outside a register's fields read as
+zero, and writes to them are ignored. Every register resets to zero, except
+``ID``. ``CORRECTED`` and ``ERRWORD`` are cleared by an accepted ``START``.
 
 The fields of ``STATUS`` are given below.
 
@@ -208,6 +214,8 @@ is not zero, every group has a full half and the four oldest full halves have
 equal base and end timestamps. ``MODE``, the window, ``COLUMNS``, ``DECIM`` and
 ``GLITCH`` are taken for the pass at that moment, and later writes to them act
 on the next pass. A refused START sets ``CMD_ERROR`` and changes nothing else.
+With ``MODE`` 3 a stalled listing or column sink stops the other stream once the
+buffers between them fill, so both streams must be taken together.
 
 A write with ``DROP`` set frees the oldest full half of group ``GROUP`` when no
 pass runs and that group has a full half, else it sets ``CMD_ERROR``. When
@@ -216,8 +224,9 @@ pass runs and that group has a full half, else it sets ``CMD_ERROR``. When
 A write to ``INJ_CTRL`` with ``ARM`` set arms an injection: the 63-bit mask of
 ``INJ_HI`` and ``INJ_LO`` is XORed into bits 62 to 0 of the next word that group
 ``GROUP`` writes into its SRAM. Of the two words of one write cycle, the
-lower-indexed one is next. A new ARM replaces an armed injection that has not
-been applied. Injection is meant for tests of the error paths.
+lower-indexed one is next. The mask is taken at the ARM. Each group holds one
+armed injection, and a new ARM replaces only that group's. Injection is meant
+for tests of the error paths.
 
 5. Partition ports
 ==================
@@ -258,7 +267,8 @@ Port                    Dir   Width  Meaning
 ``stat_oldest_base``    out   40     base of the oldest full half, else 0
 ``stat_oldest_end``     out   40     end of the oldest full half, else 0
 ``stat_has_full``       out   1      a half is full
-``stat_done``           out   1      the group's part of the pass ended
+``stat_done``           out   1      high from the end of the group's part until
+                                     the next ``cfg_start``
 ``stat_ded``            out   1      two-cycle pulse, part ended on a double error
 ``stat_noend``          out   1      two-cycle pulse, part ended with no end code
 ``stat_corrected``      out   16     corrected words, cleared at ``cfg_start``

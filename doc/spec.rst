@@ -82,7 +82,8 @@ Header  Delta           Record length
 The first record's timestamp is the segment's base plus its delta, and each
 later record's timestamp is the previous one plus its delta, modulo 2^40.
 Timestamps compare modulo 2^40: a is earlier than b when bit 39 of a - b is
-set. Every pass and every display window must lie within 2^39 ticks.
+set. Every pass and every display window must lie within 2^39 ticks. Every
+record's timestamp must lie from the segment's base to its end.
 
 Every segment must begin with a record of delta zero that gives the channel
 state at the base timestamp. The first record of a segment sets the channel
@@ -197,8 +198,13 @@ none), drops the rest of the segment, records the word index in ``ERRWORD`` and
 raises ``DED`` in ``IRQ_STATUS``. The display keeps the last good levels to the
 end of the window. A segment that reaches its length without an end code ends
 in the same way with ``ERR_NOEND`` and ``NOEND``, and ``ERRWORD`` then holds the
-index of the segment's last word. A double error in a word that the unpacker never needs has no
-effect.
+index of the segment's last word. ``ERRWORD`` is written when the unpacker
+reaches the word. ``DED`` or ``NOEND`` and the free half follow when the group's
+part ends. A double error in a word that the unpacker never needs has no effect.
+
+The record that is lost on a double error can run on into the next word, and
+that word can hold a corrected single error. Such a word may or may not be
+counted.
 
 5. Display expansion
 ====================
@@ -227,7 +233,9 @@ it in the same segment. A column with no edge of a channel shows the level that
 the channel holds after the last record in or before that column. Columns before
 a group's first record show low. After the segment ends, normally or on an error, the
 remaining columns show the last good levels. Every group sends exactly N slices,
-and the column assembler joins slice j of the four groups into column j.
+and the column assembler joins slice j of the four groups into column j. With
+N = 0 a display pass sends no column and ends when every group has ended its
+part.
 
 5.2 Glitch timers
 -----------------
@@ -347,10 +355,10 @@ to the second ``clk`` edge after it rises.
 While the core is in reset, ``s_fill_tready``, ``m_list_tvalid`` and
 ``m_col_tvalid`` are low, every half returns to free, credits return to their
 initial values and the SRAM contents are lost for the pass. ``rdx_regs`` holds
-off every access to a core-backed address, and the register-domain registers
-keep answering. While the register domain is in reset, every AXI4-Lite ready and
-valid output and ``irq`` are low, and the core keeps running a pass that was
-started.
+off every core-backed access taken after the core enters reset (below), and the
+register-domain registers keep answering. While the register domain is in reset,
+every AXI4-Lite ready and valid output and ``irq`` are low, and the core keeps
+running a pass that was started.
 
 The register domain's ports are timed against ``clk_reg_out``, so its reset is
 counted in ``clk_reg`` edges. Each ``clk_reg`` edge samples the synchronized
@@ -359,17 +367,29 @@ level of ``reg_rst_n`` into a flop of the register domain. From the first
 ready and valid output and ``irq`` are low, and from the next ``clk_reg`` edge
 (Ea + 2 ns) the register flops are in reset. A handshake at Ea itself is taken
 by logic that is not yet in reset, and its response is lost with the reset, as
-for any access taken before a reset. The release is counted the same way: the
-first ``clk_reg`` edge that samples the level released reopens the ports, and
-the flops leave reset at that edge.
+for any access taken before a reset. A write taken at Ea has no effect. An
+earlier write whose response is lost may have acted. The release is counted the
+same way: the first ``clk_reg`` edge that samples the level released reopens the
+ports, and the flops leave reset at that edge.
 
 The hold-off of core-backed accesses is decided on ``clk_reg`` edges too. At each
-``clk_reg`` edge the register side samples the synchronized core level, and it
-raises the ready of a core-backed access only when the core was out of reset at
-that edge. An access whose handshake falls on the first ``clk_reg`` edge after the
-core enters reset is therefore taken, and it is held like one offered during the
-reset: its command acts, and its response or read data is given, only after the
-core leaves reset. No core-backed access is answered while the core is in reset.
+``clk_reg`` edge the register side samples the synchronized core level as it
+stood before that edge, and it raises the ready of a core-backed access only
+when that level showed the core out of reset. A ``clk_reg`` edge at which the
+core enters reset therefore still finds the core out of reset.
+
+An access taken at or before the ``clk_reg`` edge at which the core enters reset
+counts as before the reset. When the core enters reset between two ``clk_reg``
+edges, the last ``clk_reg`` edge before the entry takes that place. A read
+returns the state before the reset or, when it is still waiting for the core at
+that edge, is held. A write acts before the reset or, when it reaches the core in
+reset, is held. Either response can come while the core is in reset.
+
+Every later access is held like one offered during the reset. Its command acts,
+and its response or read data is given, only after the core leaves reset. The
+first ``clk_reg`` edge after the core enters reset is the next ``clk_reg`` edge
+after the entry, never the edge of the entry itself. An access can still be
+taken there, because its ready was raised at the edge before, and it is held.
 
 A reset of one domain alone never stops ``clk_reg`` or moves its phase, because
 the toggle is cleared only when the joint reset ends.

@@ -121,6 +121,7 @@ is typical.
 | Clock slew at every tree pin, SS (own) | 85 ps | 55.9 ps (t19) | 55.9 ps (t19) | 80.0 ps, TT 65.2, FF 59.3 (t19) | 80.0 ps, TT 65.1, FF 59.3 (t19) |
 | Port register skew | 50 ps | 19.5 ps (t19) | 19.5 ps (t19) | 38.4 ps at SS (t19) | 31.6 ps at SS (t19) |
 | Hold buffers, share of cell area (own) | <= 10% | 7.19% (t19) | 8.27% (t19) | 9.20% (t19; 9.02% in t14) | 9.06% (t19; the rounds of t17 B added 134 delay cells and sized up 35; 10.74% in t16 B) |
+| SLVT share of cells (own) | <= 35% | met (t19; 18.1% in g21) | met (t19) | met (t19; 7.94% in t15) | met (t19) |
 | Existing cells moved by B (own) | <= 3% | | 0.03% (t19) | | 0.99% (t19) |
 | Clock buffers added, moved or removed by B (own) | none | | 0, 0, 0 (t19) | | 0, 0, 0 (t19) |
 | Frozen logic, SRAMs, pins, grid, tree topology | unchanged | | 6 of 6 (t19) | | 10 of 10 (t19) |
@@ -145,7 +146,9 @@ ran on those layouts and reports (`runs/t19.rst`). The layouts are those of
 runs g21 (partition A; its tree figures were first read in g16), g24
 (partition B), t16 (the A top after its fourteenth ECO round) and t18 B (the
 B top's five rounds and wire step), rebuilt in the release folder. Rows that
-name an older run were not read again in t19.
+name an older run were not read again in t19. The record of t19 gives its
+layout checks, which judge the SLVT share, as passed but not their figures, and
+the SLVT row gives the last figures that a run recorded.
 
 ## Open items
 
@@ -210,8 +213,10 @@ project's own rows there carry the rest.
   column move changes only the end marker's timestamp on the partition's
   record pins, which the partition bench checks. The stuck wide-fill flag in
   `u_group3` is caught by `test=ecc`.
-- One group alone fills at about two beats in seven cycles, because its credit
-  loop holds two beats. Interleaved fills reach one beat per cycle.
+- One group alone fills at two beats in eight cycles, because its credit loop
+  holds two beats. One 128-beat segment sent to one group alone, with
+  `s_fill_tvalid` held high, is taken with gaps of 2 and 6 cycles in turn, 128
+  beats in 502 cycles. Interleaved fills reach one beat per cycle.
 
 ## Layout of the repository
 
