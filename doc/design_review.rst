@@ -101,8 +101,9 @@ The table below gives the findings of the first review.
      - During a core-only reset, a pass-start write completed with OKAY and was
        lost, and a count read returned a reset value.
      - high
-     - ``rdx_regs`` holds off every access to a core-backed address while the
-       core is in reset. The interface document lists those addresses.
+     - ``rdx_regs`` holds off every access to a core-backed address that is
+       taken after the core enters reset. The interface document lists those
+       addresses.
      - ``agate_rdx`` bench ``test=r7``: START and STATUS offered in every
        register cycle of a core reset complete only after it. The held START is
        refused because the reset freed every half, and the first START after a

@@ -348,8 +348,8 @@ apply a joint reset at power-up, which gives the divider's toggle its known
 value when it ends.
 
 No release order is required. A reset of one domain alone never stops
-``clk_reg`` or moves its phase. While the core is in reset, accesses to
-core-backed registers are held until it leaves reset, and register-domain
+``clk_reg`` or moves its phase. Accesses to core-backed registers that are
+taken after the core enters reset are held until it leaves reset, and register-domain
 accesses are answered as usual (the interface document, section 2.2). While
 a domain is in reset, its ready and valid outputs are low, and so is
 ``irq`` for the register domain. The register port reopens at the first

@@ -88,7 +88,12 @@ data. There are no protection signals, and address bits 1 and 0 are ignored.
 address and its data in one cycle. One write and one read can be outstanding at
 once. When a write and a read arrive together, their order is free. A read taken
 before a write is taken returns the old value, one taken after the write's
-response returns the new value, and one taken in between returns either. Every
+response returns the new value, and one taken in between returns either. A read
+of a core-backed register (section 4) is answered only once seven core cycles
+have passed since the last START, DROP or ARM acted and since the core left
+reset, because the partitions show a command's effect on their status a few
+cycles after it acts. A read therefore never returns part of a command's
+effect. Every
 response is OKAY. A read of an unmapped address returns zero, and a write to one
 is ignored.
 
@@ -175,6 +180,7 @@ Offset  Name             Dom.  Access  Fields
 Write-only registers read as zero. Bits outside a register's fields read as
 zero, and writes to them are ignored. Every register resets to zero, except
 ``ID``. ``CORRECTED`` and ``ERRWORD`` are cleared by an accepted ``START``.
+The word index of ``ERRWORD`` reads as zero while ``VALID`` is clear.
 
 The fields of ``STATUS`` are given below.
 

@@ -40,8 +40,15 @@ foreach pattern $clock_hold_cells {
 # 7,907 cells, with 11,160 endpoints short at the start, most of them scan
 # and register-to-register paths between neighbouring leaves. The cells it
 # inserted stay, and the ECO stage takes the rest on the extracted routes.
+#
+# With the 10 ps margin of the routed stages the repair stopped at its
+# buffer limit in run t20 after 8,099 cells (12.96% of the cell area), with
+# placement parasitics that read the clock leaves off the extraction. It
+# therefore repairs only what the SDC's own uncertainty asks for here, and
+# the routed stages add the margin on the extraction.
+set route_hold_margin 0
 estimate_parasitics -placement
-if {[catch {repair_timing -hold -hold_margin $clock_hold_margin} message]} {
+if {[catch {repair_timing -hold -hold_margin $route_hold_margin} message]} {
     puts "route: hold repair stopped: $message"
 }
 detailed_placement -max_displacement {100 100}
@@ -60,9 +67,57 @@ report_hold_cells 6_grt
 save_stage 6_grt
 
 # ================================================================ detailed route
+proc route_markers {report} {
+    set count 0
+    set nets {}
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            if {$name ni $nets} {
+                lappend nets $name
+            }
+        }
+    }
+    close $handle
+    return [list $count [lsort $nets]]
+}
+
+# In run t20 the router left 24 to 28 "Rect Only" markers at the jogs of the
+# double-width trunk and partition branch wires from its seventh iteration
+# to its twentieth. The first pass therefore stops at route_end_iter, and
+# the nets that still carry markers lose their rule and wires and are routed
+# once more at the default width.
+set route_end_iter 12
+set block [ord::get_db_block]
 detailed_route -output_drc $out/reports/6_route_drc.rpt -output_maze $out/reports/6_route_maze.log \
-    -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 5 -verbose 1 -droute_end_iter $route_end_iter
+lassign [route_markers $out/reports/6_route_drc.rpt] markers marked
+puts "route: $markers DRC markers after $route_end_iter iterations, on [llength $marked] nets"
+if {$markers > 0} {
+    foreach name $marked {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        $net setNonDefaultRule NULL
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "route: routing again without the rule and wires of [join $marked {, }]"
+    detailed_route -output_drc $out/reports/6_route_drc_retry.rpt \
+        -output_maze $out/reports/6_route_maze_retry.log -verbose 1
+    lassign [route_markers $out/reports/6_route_drc_retry.rpt] markers marked
+    puts "route: $markers DRC markers after the second route"
+}
 check_antennas -report_file $out/reports/6_route_antennas.rpt
+if {$markers > 0} {
+    error "route: $markers DRC markers left on [join $marked {, }]"
+}
 if {![design_is_routed]} {
     error "route: nets left unrouted"
 }
