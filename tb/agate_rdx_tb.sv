@@ -2670,6 +2670,323 @@ module agate_rdx_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Commands with a read outstanding
+  // --------------------------------------------------------------------------
+
+  // When a write and a read arrive together, the read returns exactly the
+  // old or the new value, and a read taken after the write's response
+  // returns the new value (Agate-RDX interface, section 2.2). So the STATUS
+  // fields that one command changes move together, and so do the group
+  // registers that an accepted START clears (section 4). Reads run back to
+  // back around each command, one every four clk_reg cycles, and each kind
+  // of command is offered in all four phases of that loop, so that over its
+  // four runs a read is taken at every clk_reg edge between the command's
+  // acceptance and the status that shows all of it.
+  localparam int RACE_PHASES = 4;
+  localparam int RACE_TRAIL  = 3;
+
+  bit          race_on = 1'b0;
+  realtime     race_aw = -1.0;
+  realtime     race_b  = -1.0;
+  realtime     race_ar   [$];
+  logic [11:0] race_addr [$];
+  realtime     race_r    [$];
+  logic [31:0] race_data [$];
+
+  always @(posedge clk_reg_out) begin
+    if (race_on) begin
+      if (s_axil_awvalid && s_axil_awready)
+        race_aw = $realtime;
+      if (s_axil_bvalid && s_axil_bready)
+        race_b = $realtime;
+      if (s_axil_arvalid && s_axil_arready) begin
+        race_ar.push_back($realtime);
+        race_addr.push_back({s_axil_araddr[11:2], 2'b00});
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        race_r.push_back($realtime);
+        race_data.push_back(s_axil_rdata);
+      end
+    end
+  end
+
+  function automatic int race_reads_after(input realtime at);
+    int count = 0;
+    foreach (race_ar[i])
+      if (race_ar[i] > at)
+        count++;
+    return count;
+  endfunction
+
+  // Offers the command lead clk_reg cycles after the first read is offered,
+  // reads the addresses in turn until RACE_TRAIL rounds of them have been
+  // taken after the write's response, then judges every value read.
+  task automatic command_race(input string what, input logic [11:0] cmd_addr, input logic [31:0] cmd_data,
+                              input logic [11:0] addrs [$], input logic [31:0] olds [$],
+                              input logic [31:0] news [$], input int lead);
+    bit stop        = 1'b0;
+    bit seen_new [$];
+    int outstanding = 0;
+    int old_count   = 0;
+    int new_count   = 0;
+
+    race_ar.delete();
+    race_addr.delete();
+    race_r.delete();
+    race_data.delete();
+    race_aw = -1.0;
+    race_b  = -1.0;
+    race_on = 1'b1;
+    fork
+      begin
+        int          turn = 0;
+        logic [31:0] data;
+        bit          done;
+        while (!stop) begin
+          u_axil.read(addrs[turn % addrs.size()], data, done);
+          turn++;
+        end
+      end
+      begin
+        bit done;
+        repeat (lead)
+          @(posedge clk_reg_out);
+        u_axil.write(cmd_addr, cmd_data, 4'hF, done);
+        while (race_reads_after(race_b) < RACE_TRAIL * addrs.size())
+          @(posedge clk_reg_out);
+        stop = 1'b1;
+      end
+    join
+    race_on = 1'b0;
+
+    foreach (addrs[k])
+      seen_new.push_back(1'b0);
+    if (race_r.size() != race_ar.size())
+      fail($sformatf("commands: %s: %0d reads taken and %0d answered", what, race_ar.size(), race_r.size()));
+    for (int j = 0; j < race_r.size() && j < race_ar.size(); j++) begin
+      int          k     = 0;
+      logic [31:0] value = race_data[j];
+      string       read;
+      while (k < addrs.size() - 1 && addrs[k] != race_addr[j])
+        k++;
+      if (race_ar[j] > race_b)
+        read = $sformatf("%0.1f ns after", race_ar[j] - race_b);
+      else if (race_ar[j] < race_b)
+        read = $sformatf("%0.1f ns before", race_b - race_ar[j]);
+      else
+        read = "at";
+      read = $sformatf("%s: read %0d of 0x%03h taken %s the write's response", what, j, race_addr[j], read);
+      if (race_ar[j] <= race_b && race_r[j] >= race_aw)
+        outstanding++;
+      if (value == olds[k])
+        old_count++;
+      else if (value == news[k])
+        new_count++;
+      if (value != olds[k] && value != news[k])
+        fail($sformatf("commands: %s returned %h, neither the old value %h nor the new %h",
+                       read, value, olds[k], news[k]));
+      else if (race_ar[j] > race_b && value != news[k])
+        fail($sformatf("commands: %s returned the old value %h, expected the new %h", read, value, news[k]));
+      else if (race_r[j] < race_aw && value != olds[k])
+        fail($sformatf("commands: %s returned the new value %h before the write was taken", read, value));
+      else if (seen_new[k] && value != news[k])
+        fail($sformatf("commands: %s returned the old value %h after a read of it returned the new %h",
+                       read, value, news[k]));
+      if (value == news[k] && value != olds[k])
+        seen_new[k] = 1'b1;
+    end
+    if (outstanding == 0)
+      fail($sformatf("commands: %s: no read outstanding together with the write", what));
+    $display("commands: %s offered %0d clk_reg cycles after the first read: %0d reads, %0d outstanding with the write, %0d old and %0d new values",
+             what, lead, race_r.size(), outstanding, old_count, new_count);
+  endtask
+
+  // A group holds one full half and no other half in use.
+  function automatic bit one_full_half(input logic [31:0] status, input int group);
+    return full_halves(status[23:8], group) == 1 && (status[8 + 4 * group +: 4] & 4'b0101) == 0;
+  endfunction
+
+  // STATUS after an accepted command, from STATUS before it. Wherever a
+  // START or DROP is judged, a group holds at most one full half, which is
+  // then its oldest.
+  function automatic logic [31:0] status_after(input string command, input logic [31:0] old, input int group);
+    logic [31:0] value = old;
+    if (command == "START") begin
+      value[2:0] = 3'b001;
+      for (int g = 0; g < 4; g++)
+        for (int h = 0; h < 2; h++)
+          if (old[8 + 4 * g + 2 * h +: 2] == 2'b10)
+            value[8 + 4 * g + 2 * h +: 2] = 2'b11;
+    end else if (command == "DROP") begin
+      value[2] = 1'b0;
+      for (int h = 0; h < 2; h++)
+        if (old[8 + 4 * group + 2 * h +: 2] == 2'b10)
+          value[8 + 4 * group + 2 * h +: 2] = 2'b00;
+    end else begin
+      value[3] = 1'b1;
+    end
+    return value;
+  endfunction
+
+  // A refused command sets CMD_ERROR and changes nothing else (Agate-RDX
+  // interface, section 4.1). Gives STATUS after it.
+  task automatic refuse_command(input logic [31:0] ctrl, input string what, output logic [31:0] status);
+    logic [31:0] prior;
+    reg_read(ADDR_STATUS, prior);
+    reg_write(ADDR_CTRL, ctrl);
+    reg_read(ADDR_STATUS, status);
+    if (status != (prior | 32'h4))
+      fail($sformatf("commands: refused %s moved STATUS from %h to %h, expected %h",
+                     what, prior, status, prior | 32'h4));
+  endtask
+
+  // ARM and DROP, then passes whose START is raced by reads of STATUS and,
+  // after a pass with errors, of the group registers. Every second pass ends
+  // group 2 without an end code, 32 words long, and corrects a word in every
+  // group, so that the START of the next pass must clear CORRECTED and
+  // ERRWORD.
+  task automatic test_commands();
+    logic [11:0] addrs [$];
+    logic [31:0] olds  [$];
+    logic [31:0] news  [$];
+    logic [31:0] status;
+    logic [31:0] value;
+    int          first = random_below(4);
+
+    fresh_core();
+    case_name = "commands";
+    reg_write(ADDR_IRQ_STATUS, 32'h3FF);
+    reg_write(ADDR_IRQ_ENABLE, irq_enable_value);
+    reg_write(ADDR_INJ_LO, 32'h0);
+    reg_write(ADDR_INJ_HI, 32'h0);
+
+    // An ARM of an empty mask sets INJ_PENDING alone. A probe segment takes
+    // the injection and fills a half, and a refused DROP sets CMD_ERROR, so
+    // that the DROP of the probe clears CMD_ERROR and frees the half at once.
+    for (int p = 0; p < RACE_PHASES; p++) begin
+      int     group = (first + p) % 4;
+      longint start;
+
+      reg_read(ADDR_STATUS, status);
+      if (status != 32'h0)
+        fail($sformatf("commands: STATUS %h before ARM of group %0d, expected 0", status, group));
+      addrs = '{ADDR_STATUS};
+      olds  = '{status};
+      news  = '{status_after("ARM", status, group)};
+      command_race($sformatf("ARM of group %0d", group), ADDR_INJ_CTRL, {23'd0, 1'b1, 6'd0, 2'(group)},
+                   addrs, olds, news, 2 + p);
+
+      push_probe(group);
+      start = cycle;
+      reg_read(ADDR_STATUS, status);
+      while (!(status[7:0] == 8'h0 && one_full_half(status, group) &&
+               (status[23:8] & ~(16'hF << (4 * group))) == 16'h0) && cycle - start < POLL_TIMEOUT)
+        reg_read(ADDR_STATUS, status);
+      if (cycle - start >= POLL_TIMEOUT)
+        fail($sformatf("commands: STATUS %h after a probe segment to group %0d", status, group));
+
+      refuse_command({26'd0, 2'((group + 1) % 4), 4'b0010}, "DROP of a group with no full half", value);
+      addrs = '{ADDR_STATUS};
+      olds  = '{value};
+      news  = '{status_after("DROP", value, group)};
+      command_race($sformatf("DROP of group %0d", group), ADDR_CTRL, {26'd0, 2'(group), 4'b0010},
+                   addrs, olds, news, 2 + (p + 2) % RACE_PHASES);
+    end
+
+    for (int p = 0; p < 2 * RACE_PHASES; p++) begin
+      bit           errors = (p % 2 == 0);
+      logic [271:0] start;
+      logic [131:0] line;
+
+      build_open();
+      build_base = 40'h00_9000_0000 + (40'(p) << 24);
+      for (int g = 0; g < 4; g++) begin
+        segment_open(g, build_base);
+        if (errors && g == 2)
+          fill_past_end(g, 8);
+        else
+          fill_to_end(g, 6 + random_below(4));
+        if (errors)
+          build_inject[g][0] = 63'd1 << random_below(63);
+      end
+      close_pass(2'b01, 16, 16'd0);
+      build_close();
+      run_steps($sformatf("commands_%0d", p));
+      if (case_abort)
+        break;
+
+      // Once the last beats are written, MODE zero refuses a START, which
+      // sets CMD_ERROR. Then the pass is programmed and the listing held, so
+      // that the pass runs on.
+      begin
+        longint waited = cycle;
+        bit     full;
+        do begin
+          reg_read(ADDR_STATUS, status);
+          full = 1'b1;
+          for (int g = 0; g < 4; g++)
+            full &= one_full_half(status, g);
+        end while (!full && cycle - waited < POLL_TIMEOUT);
+        if (!full)
+          fail($sformatf("commands pass %0d: STATUS %h before START, expected one full half in each group", p, status));
+      end
+      reg_write(ADDR_MODE, 32'h0);
+      refuse_command(32'h1, "START with MODE zero", value);
+      start = built_start.pop_front();
+      reg_write(ADDR_MODE,    {28'd0, start[15:12]});
+      reg_write(ADDR_WIN_LO,  start[103:72]);
+      reg_write(ADDR_WIN_HI,  {24'd0, start[111:104]});
+      reg_write(ADDR_COLUMNS, {16'd0, start[47:32]});
+      reg_write(ADDR_DECIM,   {27'd0, start[52:48]});
+      reg_write(ADDR_GLITCH,  {16'd0, start[71:56]});
+      pass_mem[0] = built_pass.pop_front();
+      pass_pos    = 1;
+      while (built_list.size() > 0) begin
+        line = built_list.pop_front();
+        u_list.expect_beat(line[127:0], line[128]);
+      end
+      built_col.delete();
+      u_list.set_ready(random_next(), 0);
+
+      addrs = '{ADDR_STATUS};
+      olds  = '{value};
+      news  = '{status_after("START", value, 0)};
+      if (!errors) begin
+        for (int g = 0; g < 4; g++) begin
+          reg_read(ADDR_GROUP_BASE + 12'(16 * g), value);
+          if (value == 32'h0)
+            fail($sformatf("commands pass %0d: G%0d_CORRECTED reads 0 before START, expected a count", p, g));
+          addrs.push_back(ADDR_GROUP_BASE + 12'(16 * g));
+          olds.push_back(value);
+          news.push_back(32'h0);
+        end
+        reg_expect(ADDR_GROUP_BASE + 12'h024, 32'hFFFF_FFFF, 32'h0001_001F,
+                   $sformatf("commands pass %0d: G2_ERRWORD before START", p));
+        addrs.push_back(ADDR_GROUP_BASE + 12'h024);
+        olds.push_back(32'h0001_001F);
+        news.push_back(32'h0);
+      end
+      command_race($sformatf("START of pass %0d", p), ADDR_CTRL, 32'h1, addrs, olds, news, 2 + p / 2);
+
+      // An accepted START clears CORRECTED and ERRWORD (Agate-RDX interface,
+      // section 4), the index with VALID. A clean pass keeps them clear while
+      // it runs.
+      for (int g = 0; g < 4 && !errors; g++) begin
+        reg_expect(ADDR_GROUP_BASE + 12'(16 * g), 32'hFFFF_FFFF, 32'h0,
+                   $sformatf("commands pass %0d: G%0d_CORRECTED after START", p, g));
+        reg_expect(ADDR_GROUP_BASE + 12'(16 * g + 4), 32'hFFFF_FFFF, 32'h0,
+                   $sformatf("commands pass %0d: G%0d_ERRWORD after START", p, g));
+      end
+      u_list.set_ready(random_next(), 100);
+      step_wait();
+      for (int g = 0; g < 4; g++)
+        reg_expect(ADDR_GROUP_BASE + 12'(16 * g + 4), 32'hFFFF_FFFF, (errors && g == 2) ? 32'h0001_001F : 32'h0,
+                   $sformatf("commands pass %0d: G%0d_ERRWORD after the pass", p, g));
+    end
+    u_list.set_ready(random_next(), 100);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Built sweeps
   // --------------------------------------------------------------------------
 
@@ -2801,9 +3118,30 @@ module agate_rdx_tb;
   // Main
   // ==========================================================================
 
+  // the tests that +test= names, separated by commas
+  string test_names [$];
+
+  function automatic void split_tests();
+    int first = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        test_names.push_back(test.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic bit selected(input string name);
+    foreach (test_names[i])
+      if (test_names[i] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    split_tests();
     void'($value$plusargs("period_ns=%f", period_ns));
     fakeram_probe::reads_on = 1'b1;
     random_state = (seed == 0) ? 32'h1357_9bdf : seed * 32'h9E37_79B9;
@@ -2816,7 +3154,7 @@ module agate_rdx_tb;
     fork
       begin
         int limit;
-        limit = (test == "sweeps") ? SWEEP_WATCHDOG : WATCHDOG_CYCLES;
+        limit = selected("sweeps") ? SWEEP_WATCHDOG : WATCHDOG_CYCLES;
         #(limit * period_ns);
         fail($sformatf("watchdog: run %s still going after %0d cycles", test, limit));
         finish_run();
@@ -2828,22 +3166,26 @@ module agate_rdx_tb;
     // One statement per test, and one per sweep, rather than a case
     // statement. The simulator compiles each top-level statement of this
     // block into a function of its own, while one case statement would give
-    // a single function that takes most of the bench's build time.
-    if (test == "workload")     test_workload();
-    if (test == "findings")     test_findings();
-    if (test == "ecc")          test_ecc();
-    if (test == "backpressure") test_backpressure();
-    if (test == "resets_mid")   test_resets_mid();
-    if (test == "resets_min")   test_resets_min();
-    if (test == "reg_release")  test_reg_release();
-    if (test == "r7")           test_r7();
-    if (test == "sweeps")       sweep_ecc();
-    if (test == "sweeps")       sweep_glitch();
-    if (test == "sweeps")       sweep_end_codes();
-    if (test == "sweeps")       sweep_error_ends();
-    if (!(test inside {"workload", "findings", "ecc", "backpressure", "resets_mid", "resets_min",
-                       "reg_release", "r7", "sweeps"}))
-      fail($sformatf("no test named %s", test));
+    // a single function that takes most of the bench's build time. A run
+    // may name several tests, separated by commas, which run in the order
+    // of these statements.
+    if (selected("workload"))     test_workload();
+    if (selected("findings"))     test_findings();
+    if (selected("ecc"))          test_ecc();
+    if (selected("backpressure")) test_backpressure();
+    if (selected("resets_mid"))   test_resets_mid();
+    if (selected("resets_min"))   test_resets_min();
+    if (selected("reg_release"))  test_reg_release();
+    if (selected("r7"))           test_r7();
+    if (selected("commands"))     test_commands();
+    if (selected("sweeps"))       sweep_ecc();
+    if (selected("sweeps"))       sweep_glitch();
+    if (selected("sweeps"))       sweep_end_codes();
+    if (selected("sweeps"))       sweep_error_ends();
+    foreach (test_names[i])
+      if (!(test_names[i] inside {"workload", "findings", "ecc", "backpressure", "resets_mid", "resets_min",
+                                  "reg_release", "r7", "commands", "sweeps"}))
+        fail($sformatf("no test named %s", test_names[i]));
 
     $display("clk_reg_out: %0d periods of three clk cycles, all at joint reset ends", stretches);
     $display("core-backed requests taken on the first clk_reg edge of a core reset: %0d", first_edge_takes);
