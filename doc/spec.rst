@@ -875,6 +875,18 @@ checked again in simulation by probes bound into both modules. They run on the
 partition bench in a check of their own (``make select-probes``), because the
 sign-off bench may not reach inside the design.
 
+A second change, in commit 9cd45ed, mends two faults of the register port
+that a report found after the top was laid out. ``ERRWORD`` showed the word
+index of an earlier pass after an accepted START had cleared its ``VALID``
+bit, and a STATUS read outstanding together with a START, DROP or ARM write
+could join the new pass state with the halves from before the command.
+``rdx_regs`` now shows the index only with ``VALID`` and answers a
+core-backed read only once the command settle count has run out (Agate-RDX
+interface, section 2.2). The same commit removes ``rdx_sync``, which no
+module instantiated. The top bench's test ``commands`` fails on the earlier
+RTL and passes on this one. The partition's RTL is unchanged, so its layout
+stands, and the top is laid out again.
+
 The outlines that 53% partition utilization gives are given below. They are
 taken from the placed runs g09 and t04 and may join the locked limits as goals.
 
