@@ -364,3 +364,40 @@ run that has not yet passed on the release 2.0 layouts stands in
        2%.
      - Sign-off's ``record`` check in the release run of release 2.0.
 
+
+6. Register-port findings after layout
+======================================
+
+The table below gives the faults of the register port that were reported
+after the top was laid out, with the test that covers each. Both tests fail
+on the RTL before commit 9cd45ed and pass on it (specification, section 9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution
+     - Test or check
+   * - P1
+     - After a pass that ended group 2 on ``ERR_NOEND`` (``G2_ERRWORD``
+       0x1001F), the accepted START of a clean pass left ``G2_ERRWORD`` at
+       0x0001F, where ``ERRWORD`` must be cleared by an accepted START.
+     - medium
+     - ``rdx_regs`` shows the word index only while ``VALID`` is set. The
+       partition keeps its last index, which its ports allow.
+     - ``agate_rdx`` bench ``test=commands``: ``CORRECTED`` of every group
+       and ``G2_ERRWORD`` read zero after each START that follows a pass
+       with errors.
+   * - P2
+     - A STATUS read outstanding together with a START write returned
+       0x00222201, RUNNING set with every half still full, and the same gap
+       opened after DROP.
+     - medium
+     - A core-backed read is answered only once the command settle count
+       has run out, which covers START, DROP, ARM and the core reset exit.
+     - ``agate_rdx`` bench ``test=commands``: reads run back to back around
+       each command in four phases, and each value must be exactly the old
+       or the new one, and the new one once the write's response is taken.
