@@ -2987,6 +2987,112 @@ module agate_rdx_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Single-group fill rate
+  // --------------------------------------------------------------------------
+
+  // One group alone is paced by its credit loop, which holds two beats, so
+  // it takes two beats in eight cycles. The first four beats of a segment
+  // go faster, because they fill the router's input register, its buffer
+  // for the group and the group's two-beat input buffer.
+  localparam int FILL_RATE_CYCLES = 502;
+  localparam int FILL_RAMP_BEATS  = 4;
+  localparam int FILL_SHORT_GAP   = 2;
+  localparam int FILL_LONG_GAP    = 6;
+
+  bit     fill_watch = 1'b0;
+  longint fill_take [$];
+  int     fill_idle  = 0;
+
+  // takes and source gaps at the fill pins
+  always @(posedge clk) begin
+    if (fill_watch) begin
+      if (s_fill_tvalid && s_fill_tready)
+        fill_take.push_back(edge_index($realtime));
+      else if (!s_fill_tvalid && fill_take.size() > 0 && fill_take.size() < HALF_BEATS)
+        fill_idle++;
+    end
+  end
+
+  // The figure counts clk cycles from the one that ends with the edge taking
+  // the first beat to the one that ends with the edge taking the last, both
+  // included, so 128 beats taken back to back would count 128.
+  task automatic test_fill_rate();
+    int          group   = random_below(4);
+    int          gaps [$];
+    int          cycles;
+    int          shorts  = 0;
+    int          longs   = 0;
+    bit          in_turn = 1'b1;
+    string       ramp    = "";
+    string       turn    = "";
+    longint      start;
+    logic [31:0] status;
+
+    fresh_core();
+    u_fill.set_gaps(random_next(), 0);
+    fill_take.delete();
+    fill_idle  = 0;
+    fill_watch = 1'b1;
+
+    // whole segment queued at once, so tvalid stays high
+    for (int n = 0; n < HALF_BEATS; n++) begin
+      logic [255:0] data;
+      for (int k = 0; k < 8; k++)
+        data[32 * k +: 32] = random_next();
+      u_fill.push(2'(group), {40'h00_4400_0100, 40'h00_4400_0000}, n == HALF_BEATS - 1, data);
+    end
+
+    start = cycle;
+    while (fill_take.size() < HALF_BEATS && cycle - start < FILL_TIMEOUT)
+      @(posedge clk);
+    fill_watch = 1'b0;
+    if (fill_take.size() < HALF_BEATS) begin
+      fail($sformatf("fill_rate: %0d of %0d beats taken", fill_take.size(), HALF_BEATS));
+      return;
+    end
+    if (fill_idle != 0)
+      fail($sformatf("fill_rate: s_fill_tvalid low in %0d cycles of the segment", fill_idle));
+
+    // count and gaps
+    cycles = int'(fill_take[HALF_BEATS - 1] - fill_take[0]) + 1;
+    for (int n = 1; n < HALF_BEATS; n++)
+      gaps.push_back(int'(fill_take[n] - fill_take[n - 1]));
+    for (int n = 0; n < FILL_RAMP_BEATS; n++)
+      ramp = {ramp, $sformatf(" %0d", gaps[n])};
+    for (int n = FILL_RAMP_BEATS; n < gaps.size(); n++) begin
+      if (gaps[n] == FILL_SHORT_GAP)
+        shorts++;
+      else if (gaps[n] == FILL_LONG_GAP)
+        longs++;
+      if (!(gaps[n] inside {FILL_SHORT_GAP, FILL_LONG_GAP}) ||
+          (n > FILL_RAMP_BEATS && gaps[n] == gaps[n - 1]))
+        in_turn = 1'b0;
+    end
+
+    if (in_turn)
+      turn = " in turn";
+    $display("fill_rate: group %0d took %0d beats, gaps%s, then %0d of %0d and %0d of %0d cycles%s",
+             group, HALF_BEATS, ramp, shorts, FILL_SHORT_GAP, longs, FILL_LONG_GAP, turn);
+    $display("FIGURE single_group_fill_cycles %0d", cycles);
+    if (cycles != FILL_RATE_CYCLES)
+      fail($sformatf("fill_rate: %0d beats to group %0d in %0d cycles, expected %0d",
+                     HALF_BEATS, group, cycles, FILL_RATE_CYCLES));
+    if (!in_turn)
+      fail($sformatf("fill_rate: gaps after beat %0d are not %0d and %0d cycles in turn",
+                     FILL_RAMP_BEATS, FILL_SHORT_GAP, FILL_LONG_GAP));
+
+    // segment kept whole, then dropped
+    start = cycle;
+    reg_read(ADDR_STATUS, status);
+    while (!(one_full_half(status, group) && status[7:0] == 8'h0) && cycle - start < POLL_TIMEOUT)
+      reg_read(ADDR_STATUS, status);
+    if (!one_full_half(status, group) || status[7:0] != 8'h0 || (status[23:8] & ~(16'hF << (4 * group))) != 16'h0)
+      fail($sformatf("fill_rate: STATUS %h after the segment to group %0d", status, group));
+    reg_write(ADDR_CTRL, {26'd0, 2'(group), 4'b0010});
+    reg_expect(ADDR_STATUS, 32'h00FF_FFFF, 32'h0, "fill_rate: segment dropped");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Built sweeps
   // --------------------------------------------------------------------------
 
@@ -3178,13 +3284,14 @@ module agate_rdx_tb;
     if (selected("reg_release"))  test_reg_release();
     if (selected("r7"))           test_r7();
     if (selected("commands"))     test_commands();
+    if (selected("fill_rate"))    test_fill_rate();
     if (selected("sweeps"))       sweep_ecc();
     if (selected("sweeps"))       sweep_glitch();
     if (selected("sweeps"))       sweep_end_codes();
     if (selected("sweeps"))       sweep_error_ends();
     foreach (test_names[i])
       if (!(test_names[i] inside {"workload", "findings", "ecc", "backpressure", "resets_mid", "resets_min",
-                                  "reg_release", "r7", "commands", "sweeps"}))
+                                  "reg_release", "r7", "commands", "fill_rate", "sweeps"}))
         fail($sformatf("no test named %s", test_names[i]));
 
     $display("clk_reg_out: %0d periods of three clk cycles, all at joint reset ends", stretches);
