@@ -215,8 +215,11 @@ project's own rows there carry the rest.
   `u_group3` is caught by `test=ecc`.
 - One group alone fills at two beats in eight cycles, because its credit loop
   holds two beats. One 128-beat segment sent to one group alone, with
-  `s_fill_tvalid` held high, is taken with gaps of 2 and 6 cycles in turn, 128
-  beats in 502 cycles. Interleaved fills reach one beat per cycle.
+  `s_fill_tvalid` held high, is taken with gaps of 1, 2, 1 and 7 cycles for
+  the first four beats, which fill the buffers on the way, and of 2 and 6
+  cycles in turn after them, 128 beats in 502 cycles from the first beat
+  taken to the last (the top bench's `test=fill_rate` in run t21).
+  Interleaved fills reach one beat per cycle.
 
 ## Layout of the repository
 
