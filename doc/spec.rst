@@ -716,11 +716,22 @@ register-to-register moves. The leaves are spread over 50 ps at SS (about 35
 ps at FF), while such a path has only about 25 ps of its own at FF. Run t11
 found 11,160 endpoints short of the 10 ps margin on placement parasitics, of
 which 5,170 were scan inputs and 4,799 data inputs below 10 ps. The route
-stage repairs them with the FF corner alone, on placement parasitics, to 10
-ps. With SS and FF in one session, the divided clock takes the slow corner's
-latency up to its divider at FF as well, so hold repair acts on crossings
-into ``clk_reg`` that sign-off, one corner at a time, does not see. The
-design is then routed in detail.
+stage repairs them with the FF corner alone, on placement parasitics, to the
+SDC's own uncertainty and no further. Placement parasitics read the leaves
+off the extraction, and a 10 ps margin on them stopped the repair at its
+buffer limit with 12.96% of the cell area in hold cells (run t20), where
+the uncertainty alone took 3,444 cells, 5.35% (run t21). The margin is
+added on the extraction by the routed stages. With SS and FF in one
+session, the divided clock takes the slow corner's latency up to its
+divider at FF as well, so hold repair acts on crossings into ``clk_reg``
+that sign-off, one corner at a time, does not see.
+
+The design is then routed in detail at the default width. The trunk's
+double-width rule reserves its tracks in the global route, but the detailed
+router leaves "Rect Only" markers on M4 and M5 at its jogs (runs t20 and
+t21), so the rule is taken off before the detailed route. The first pass
+stops after twelve iterations, and any net that still carries a marker
+loses its wires and is routed once more.
 
 Three routed stages follow (``make post1-top`` to ``post3-top``), each on
 the extraction of the stage before it, each in three sessions:

@@ -85,13 +85,25 @@ proc route_markers {report} {
     return [list $count [lsort $nets]]
 }
 
-# In run t20 the router left 24 to 28 "Rect Only" markers at the jogs of the
-# double-width trunk and partition branch wires from its seventh iteration
-# to its twentieth. The first pass therefore stops at route_end_iter, and
-# the nets that still carry markers lose their rule and wires and are routed
-# once more at the default width.
-set route_end_iter 12
+# The router leaves "Rect Only" markers on M4 and M5 at the jogs of the
+# double-width trunk and partition branch wires: 24 to 28 from the seventh
+# iteration to the twentieth in run t20, and 21 after twelve in run t21,
+# where routing the three marked nets again at the default width left 53
+# on the others. The rule has done its work in the global route, which
+# reserved the tracks, so every net is detail-routed at the default width.
 set block [ord::get_db_block]
+set relaxed 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr relaxed
+    }
+}
+puts "route: non-default rule taken off $relaxed nets"
+
+# The first pass stops at route_end_iter, and the nets that still carry
+# markers lose their wires and are routed once more.
+set route_end_iter 12
 detailed_route -output_drc $out/reports/6_route_drc.rpt -output_maze $out/reports/6_route_maze.log \
     -drc_report_iter_step 5 -verbose 1 -droute_end_iter $route_end_iter
 lassign [route_markers $out/reports/6_route_drc.rpt] markers marked
@@ -108,7 +120,7 @@ if {$markers > 0} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "route: routing again without the rule and wires of [join $marked {, }]"
+    puts "route: routing again without the wires of [join $marked {, }]"
     detailed_route -output_drc $out/reports/6_route_drc_retry.rpt \
         -output_maze $out/reports/6_route_maze_retry.log -verbose 1
     lassign [route_markers $out/reports/6_route_drc_retry.rpt] markers marked
