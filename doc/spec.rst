@@ -726,12 +726,7 @@ session, the divided clock takes the slow corner's latency up to its
 divider at FF as well, so hold repair acts on crossings into ``clk_reg``
 that sign-off, one corner at a time, does not see.
 
-The design is then routed in detail at the default width. The trunk's
-double-width rule reserves its tracks in the global route, but the detailed
-router leaves "Rect Only" markers on M4 and M5 at its jogs (runs t20 and
-t21), so the rule is taken off before the detailed route. The first pass
-stops after twelve iterations, and any net that still carries a marker
-loses its wires and is routed once more.
+The design is then routed in detail.
 
 Three routed stages follow (``make post1-top`` to ``post3-top``), each on
 the extraction of the stage before it, each in three sessions:

@@ -80,3 +80,9 @@ t20,agate_rdx,cts,,,,,,,,tree stage trial: 40 ps aim with a split every pass; 14
 t20,agate_rdx,grt,17.5,0.0,,0,,6162.7,36024,new tree stage (51 tree buffers on Ls off the blocks; 1708 trim buffers) and global-route stage (53 port tie cells; 19 nets through the spine with 64 buffers; slew margin 25%; 289 drivers sized on the global routes); 6 pins over 150 ps at SS on the global routes; no clock pin over; no overflow
 t20,agate_rdx,grt,65.0,0.0,-11.8,,,7080.0,45012,route stage hold at FF alone on placement parasitics stopped at the buffer limit (RSZ-0060): 8340 endpoints short 8099 cells inserted; 8988 hold cells 12.96% of the standard-cell area; figures of the FF-only session
 t20,agate_rdx,route,,,,0,24,,,detailed route from 23:29 UTC at 13 threads: 17474 markers after iteration 0 (30 min) 3495 after 1 188 after 3 38 after 6; stalled at 24 to 28 Rect Only markers on the trunk and partition branch nets (double width) near (92.5 133.8) um through iteration 20 at 03:30 UTC; not ended in the session
+t21,rdx_group,final,19.5,0.0,7.0,0,0,3730.7,,partition rebuilt from its committed stages (31 min synthesis to views); sign-off with --record: SIGNOFF PASS 28 passed; row in runs/signoff.csv equal to release 1.2's; SLVT 18.10% hold buffers 7.19% (layout-metrics on the partition)
+t21,rdx_group_b,final,22.5,0.0,8.9,0,0,3778.3,,B partition rebuilt on t21's A partition; sign-off with --record: SIGNOFF PASS 29 passed; row in runs/signoff.csv equal to release 1.2's
+t21,agate_rdx,grt,-1.9,-1.9,,0,,6215.2,36445,RTL of 9cd45ed (register-port mends); tree: 97 tree buffers 1532 trim buffers window 506.4 to 556.4 ps; 53 port tie cells; 57 nets through the spine with 223 buffers; 339 drivers sized; no overflow (577977 um)
+t21,agate_rdx,grt,0.0,0.0,-7.9,,,6566.7,39889,route stage hold at FF on placement parasitics to the SDC uncertainty alone (no 10 ps margin): 3533 endpoints short 2875 cells inserted; 3444 hold cells 5.35% of the cell area; FF session figures on the global routes
+t21,agate_rdx,route,,,,0,21,,,detailed route with the trunk rule kept stopped at iteration 12 with 21 Rect Only markers on clk clknet_clk_group_1 clknet_trunk_tap; those three routed again at the default width left 53 markers on M4 and M5 after six iterations; stage stopped by hand
+t21,agate_rdx,route,,,,0,25,,,route stage again with the rule off all 223 clock nets before the detailed route: same 3444 hold cells; 17032 markers after iteration 0 and 25 after iteration 7 (66 min); Rect Only at the partitions' clk pins the clk port and the trunk tap net; not ended in the session

@@ -68,3 +68,86 @@ tree (three stages)    35, 6, 63    115, 17,    44, 7, 228
                                     372
 global route           305          789         428
 =====================  ===========  ==========  ===========
+
+Detailed route
+--------------
+
+The first route stage kept the trunk's double-width rule and stopped its
+first pass after twelve iterations, as the stage now does, with 21 markers
+on three nets. Routing those three again without the rule and their wires
+left 53 on the others:
+
+.. code-block:: text
+
+   route: 21 DRC markers after 12 iterations, on 3 nets
+   route: routing again without the rule and wires of clk, clknet_clk_group_1, clknet_trunk_tap14470
+   [INFO DRT-0199]   Number of violations = 156.
+   ...
+   [INFO DRT-0199]   Number of violations = 53.
+   Viol/Layer          M4     M5
+   Metal Spacing        5      0
+   Rect Only            6     42
+
+That stage was stopped in its retry, and the route stage was run again with
+the rule taken off all 223 nets that carried it before the detailed route
+(commit 34cb12a). The hold repair gave the same 3,444 cells. The detailed
+route fell from 17,032 markers after iteration 0 to 25 after iteration 7, in
+66 minutes, and the same "Rect Only" markers stayed at default width:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 25.
+   Viol/Layer          M4     M5
+   Metal Spacing        1      0
+   Rect Only            6     18
+
+So the rule is not their cause. Every marker sits on a clock net where a
+wire or via meets a narrow pin or a stub: the partitions' ``clk`` pins
+(M5, 0.024 x 0.084 um on the partition's edge, at 115.1 and 154.8 um on
+``clknet_clk_group_1``), the top's ``clk`` port (M4, at the west edge), and
+four points of the trunk tap net at y = 134.7 um on M5. The marker boxes,
+0.036 to 0.048 um wide, are via enclosures that make the union with the
+0.024 um shape non-rectangular. Run t12 saw three such markers on the tap
+net clear only in the router's 60th iteration, and run t19's route stage
+ended clean with the same partition pins, so the router can find a clean
+access there, but not within the iterations that this stage allows.
+
+Neither the twelve-iteration stop with its retry nor the rule's removal
+brought the route nearer to clean, so both were taken out of the stage
+again. The route stage keeps only the hold repair without margin, and it
+runs the router's own iterations as in run t20. The cause at those pins is
+the first thing to mend in the next build of this stage.
+
+Checks on the new RTL
+---------------------
+
+These ran on the RTL and bench of this run:
+
+====================================================  ==============================
+Run                                                    Verdict
+====================================================  ==============================
+``signoff run --only lock,design,bench`` (top)         PASS, bench 15 of 15 items
+``signoff run --only coverage`` (top)                  PASS, 3 of 3 items, 670 s
+``signoff run --only mutants`` (top)                   PASS, 28 of 30 caught, none
+                                                       left in ``rdx_regs``
+``make xcheck`` (four-state reset simulation)          PASS
+``make early-top`` (``signoff run --early``)           exceptions 3/3, constrained
+                                                       19/19, sdc 22/22 PASS
+``rdx_group`` sign-off with ``--record``               SIGNOFF PASS, 28 passed
+``rdx_group_b`` sign-off with ``--record``             SIGNOFF PASS, 29 passed
+====================================================  ==============================
+
+``test=commands`` failed on the RTL before 9cd45ed with 26 errors, among
+them:
+
+.. code-block:: text
+
+   BENCH FAIL 1298.600 ns: commands: START of pass 0: read 1 of 0x008 taken 2.0 ns before the write's response returned 00222201, neither the old value 00222204 nor the new 00333301
+   BENCH FAIL 1932.600 ns: commands pass 1: G2_ERRWORD after START: 0x064 reads 0000001f, expected 00000000 under mask ffffffff
+
+The coverage and mutants runs were made before ``test=fill_rate`` was added, and the bench
+run with it. ``test=fill_rate`` printed ``FIGURE
+single_group_fill_cycles 502`` and failed, as it should, on a copy of the
+RTL whose router started with one credit (1,004 cycles). Gate-level
+simulation and the top's sign-off were not run, because the top at this
+RTL is not laid out.

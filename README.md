@@ -53,10 +53,17 @@ reproduces the release's figures; the top's databases from A's thirteenth
 ECO round on are not reproduced byte for byte, because that round's router
 retry orders nets by object handle (`runs/t17.rst`).
 
+Release 1.2 carries two faults of the register port, mended on main in
+commit 9cd45ed (`doc/design_review.rst`, section 6): `ERRWORD` keeps the
+word index of an earlier pass after an accepted START, and a STATUS read
+outstanding together with a START, DROP or ARM write can return the new
+pass state with the halves from before the command. Its layouts are of the
+RTL before that commit.
+
 The commits after bee7606 hold the work towards release 2.0, which main's
-`make signoff` builds: the A top rebuilt so that its own stages close it,
-the func-mode scan paths constrained for what they are, and B redone on the
-new A.
+`make signoff` builds: the register-port mends, the A top rebuilt so that
+its own stages close it, the func-mode scan paths constrained for what they
+are, and B redone on the new A.
 
 Release 1.1 was commit b16ecb7 (runs g21, g24, t16 and t16 B;
 `runs/t16.rst`), whose B top was not signed off; release 1.0 was commit
@@ -89,13 +96,22 @@ misses stand in `signoff/pending` with their cause, so `make signoff`
 exits non-zero on them alone. `make handoff` on the release folder wrote
 the four hand-off folders (`runs/t19.rst`).
 
-Release 2.0 is in progress on main (run t20, `runs/t20.rst`). Both
-partitions were rebuilt and signed off with `--record` in the checkout
-(`rdx_group` SIGNOFF PASS, 28 passed, and `rdx_group_b` SIGNOFF PASS, 29
-passed, `record` not applicable under `--record`), and their rows in
-`runs/signoff.csv` came out equal to release 1.2's. The A top with its new
-stages has been built through the global route. Its detailed route, routed
-stages and sign-off, and the B top on it, have not run yet.
+Release 2.0 is in progress on main (runs t20 and t21, `runs/t20.rst` and
+`runs/t21.rst`). Its RTL is that of commit 9cd45ed. On it the top's
+`bench` (with `test=commands` and `test=fill_rate`), `coverage` and
+`mutants` checks passed in separate `signoff run --only` runs of run t21
+(`coverage` and `mutants` before `test=fill_rate` was added), and `test=commands` failed on
+the RTL before it. The partition's RTL is
+unchanged: `rdx_group` was rebuilt and signed off with `--record` in the
+checkout (SIGNOFF PASS, 28 passed, `record` not applicable under
+`--record`), and its row in `runs/signoff.csv` came out equal to release
+1.2's. The A top of the new RTL is being laid out with its new stages (run
+t21): through the global route setup reads -1.9 ps at SS with no
+overflow, and the route stage's hold repair took 3,444 cells (5.35% of the
+cell area, against 12.96% in t20), but the detailed route has not ended
+clean. Its routed stages, its sign-off, the B stepping of both
+levels on it and the release run have not run yet, so neither top level is
+laid out or signed off at the RTL of 9cd45ed.
 
 ## Targets and results
 
@@ -121,7 +137,7 @@ is typical.
 | Clock slew at every tree pin, SS (own) | 85 ps | 55.9 ps (t19) | 55.9 ps (t19) | 80.0 ps, TT 65.2, FF 59.3 (t19) | 80.0 ps, TT 65.1, FF 59.3 (t19) |
 | Port register skew | 50 ps | 19.5 ps (t19) | 19.5 ps (t19) | 38.4 ps at SS (t19) | 31.6 ps at SS (t19) |
 | Hold buffers, share of cell area (own) | <= 10% | 7.19% (t19) | 8.27% (t19) | 9.20% (t19; 9.02% in t14) | 9.06% (t19; the rounds of t17 B added 134 delay cells and sized up 35; 10.74% in t16 B) |
-| SLVT share of cells (own) | <= 35% | met (t19; 18.1% in g21) | met (t19) | met (t19; 7.94% in t15) | met (t19) |
+| SLVT share of cells (own) | <= 35% | 18.1% (t21 on g21's layout rebuilt; met in t19) | met (t19) | met (t19; 7.94% in t15) | met (t19) |
 | Existing cells moved by B (own) | <= 3% | | 0.03% (t19) | | 0.99% (t19) |
 | Clock buffers added, moved or removed by B (own) | none | | 0, 0, 0 (t19) | | 0, 0, 0 (t19) |
 | Frozen logic, SRAMs, pins, grid, tree topology | unchanged | | 6 of 6 (t19) | | 10 of 10 (t19) |
@@ -189,15 +205,22 @@ project's own rows there carry the rest.
   8.5), which order every retry by net name, repair hold at FF alone and
   write every incremental global route's congestion report to a named
   file. Run t20 built it through the global route (setup +17.5 ps, no
-  overflow, no clock pin over 150 ps on the global routes); its routed
-  figures, the build time from floorplan to final (about 3.5 hours aimed
-  at, 7.4 hours in t19) and two builds' bytes have not been measured.
-  Run t20's machine ran the partition's route 2.9 times slower than run
-  t19's. Its route stage's hold repair stopped at the resizer's buffer
-  limit with 12.96% of the cell area in hold cells (limit 10%), and its
-  detailed route stalled at 24 to 28 "Rect Only" markers on the trunk's
-  double-width nets after four hours, so the new stages are not yet proved
-  past global route (`runs/t20.rst`).
+  overflow, no clock pin over 150 ps on the global routes), and run t21
+  through the route stage's hold repair on the RTL of 9cd45ed (setup -1.9
+  ps at SS on the global routes, 3,444 hold cells, 5.35% of the cell
+  area). Its routed figures, the build time from floorplan to final
+  (about 3.5 hours aimed at, 7.4 hours in t19) and two builds' bytes have
+  not been measured.
+- The A top's detailed route does not end clean within the route stage's
+  iterations. In runs t20 and t21 the router kept 21 to 28 "Rect Only"
+  markers on M4 and M5 where clock wires meet narrow pins: the
+  partitions' `clk` pins (M5, 0.024 um wide on the partition's edge), the
+  top's `clk` port and stubs of the trunk tap net. Taking the trunk's
+  double-width rule off did not remove them (25 left after seven
+  iterations at the default width, `runs/t21.rst`). Run t12 saw such
+  markers clear only in the router's 60th iteration. The access geometry
+  at those pins has not been mended, so the routed stages, the A top's
+  sign-off at the new RTL and everything built on it have not run.
 - During release 1.1's A run its coverage compile was held twice with
   SIGSTOP (50 minutes in all) while the B top's ECO route ran beside it,
   and the kernel killed one B ECO for memory (`runs/t16.rst`); the checks
