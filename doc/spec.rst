@@ -891,7 +891,7 @@ core-backed read only once the command settle count has run out (Agate-RDX
 interface, section 2.2). The same commit removes ``rdx_sync``, which no
 module instantiated. The top bench's test ``commands`` fails on the earlier
 RTL and passes on this one. The partition's RTL is unchanged, so its layout
-stands, and the top is laid out again.
+stands. The top must be laid out again at this RTL in both steppings.
 
 The outlines that 53% partition utilization gives are given below. They are
 taken from the placed runs g09 and t04 and may join the locked limits as goals.
