@@ -112,6 +112,17 @@ net clear only in the router's 60th iteration, and run t19's route stage
 ended clean with the same partition pins, so the router can find a clean
 access there, but not within the iterations that this stage allows.
 
+A reading of the global-route database places them exactly. The two
+markers of ``clknet_clk_group_1`` sit on M5 just outside the partition
+edges beside the ``clk`` pins of ``u_group2`` (R0 at y = 2.16 um, pin at
+x = 169.632 um on its top edge, marker at y = 115.09 to 115.14 um) and
+``u_group3`` (MX at y = 154.98 um, marker at y = 154.85 to 154.89 um). The
+top's ``clk`` port is an M4 pin of 0.084 x 0.024 um at (0, 4.896) um, and its
+marker is a 0.048 um square centred on it. The branch driver ``clk_group_1``
+and the delay buffer in front of it stand in adjacent rows at the same x
+(169.614 um). The next step is to see which via the router takes at those
+pins and whether the pins lie on the top's M4 and M5 tracks.
+
 Neither the twelve-iteration stop with its retry nor the rule's removal
 brought the route nearer to clean, so both were taken out of the stage
 again. The route stage keeps only the hold repair without margin, and it
