@@ -100,18 +100,19 @@ Release 2.0 is in progress on main (runs t20 and t21, `runs/t20.rst` and
 `runs/t21.rst`). Its RTL is that of commit 9cd45ed. On it the top's
 `bench` (with `test=commands` and `test=fill_rate`), `coverage` and
 `mutants` checks passed in separate `signoff run --only` runs of run t21
-(`coverage` and `mutants` before `test=fill_rate` was added), and `test=commands` failed on
-the RTL before it. The partition's RTL is
-unchanged: `rdx_group` was rebuilt and signed off with `--record` in the
-checkout (SIGNOFF PASS, 28 passed, `record` not applicable under
-`--record`), and its row in `runs/signoff.csv` came out equal to release
-1.2's. The A top of the new RTL is being laid out with its new stages (run
-t21): through the global route setup reads -1.9 ps at SS with no
-overflow, and the route stage's hold repair took 3,444 cells (5.35% of the
-cell area, against 12.96% in t20), but the detailed route has not ended
-clean. Its routed stages, its sign-off, the B stepping of both
-levels on it and the release run have not run yet, so neither top level is
-laid out or signed off at the RTL of 9cd45ed.
+(`coverage` and `mutants` before `test=fill_rate` was added), and
+`test=commands` failed on the RTL before it. The partition's RTL is
+unchanged. Both partitions were rebuilt and signed off with `--record` in
+the checkout (`rdx_group` SIGNOFF PASS, 28 passed, and `rdx_group_b`
+SIGNOFF PASS, 29 passed, `record` not applicable under `--record`), and
+their rows in `runs/signoff.csv` came out equal to release 1.2's. The A
+top of the new RTL was built with its new stages through the route
+stage's hold repair (run t21): setup -1.9 ps at SS on the global routes
+with no overflow, and 3,444 hold cells (5.35% of the cell area, against
+12.96% in t20). Its detailed route has not ended clean (open items), so
+its routed stages, its sign-off, the B top on it and the release run have
+not run, and neither top level is laid out or signed off at the RTL of
+9cd45ed.
 
 ## Targets and results
 
