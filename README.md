@@ -289,7 +289,8 @@ with other jobs running on the machine both times, in 469 s at 615dc1c
 (run at a lower priority beside the release run), in 471 s at 75534b3
 (release 1.2's record, on an otherwise idle machine), and in 1,586 s at
 96b84a2 (at a lower priority beside the top's detailed route of run t20,
-on a machine that routes about 2.9 times slower). At fd6c6c8 the top
+on a machine that routes about 2.9 times slower), and in 581 s at 153e0e8
+(run t21's machine, otherwise idle). At fd6c6c8 the top
 bench's main initial block became one Verilator C++ file of 372 MB (612 MB
 with line coverage), which took 31 to 46 minutes to compile on one core in
 that run and 18 GB of memory for the coverage build. Verilator inlines every
