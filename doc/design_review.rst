@@ -255,12 +255,14 @@ every planted fault was put into a scratch copy of the RTL, never into
        candidate (specification, section 2).
      - The partition bench checks that an end marker repeats the last record
        of the pass (interface, section 5). Both benches' ``test=ecc`` store a
-       double error in word 2 while the slot above it is empty.
+       double error in word 2 while the slot above it is empty. In the top's
+       run the segment opens with a 66-bit record, so the window shifts by
+       one word in the cycle that word 2 arrives.
      - The end-code mutant changes only the end marker's timestamp on the
        partition's record pins, which the top never shows: all 12 top runs
        pass, and the partition bench fails at cycle 440. The wide-fill
-       mutant fails the top's ``test=ecc`` at listing beat 2586 and the
-       partition's at cycle 5126.
+       mutant, planted in a copy of the RTL, fails the top's ``test=ecc`` at
+       listing beat 2582 and the partition's at cycle 5126.
    * - V2
      - The 12-cycle bound from a record's last SRAM read to ``m_list_tdata``
        rested on the stage table; no bench saw each record's read.

@@ -2283,7 +2283,10 @@ module agate_rdx_tb;
   // error in every word of both banks of half 0, then double errors in odd
   // and even words of half 1. Group 3's double error is in word 2, which
   // enters the window in the second read cycle of the pass while the slot
-  // above it is still empty.
+  // above it is still empty. Group 3's segment opens with a 66-bit record,
+  // so the unpacker pops word 0 in that same cycle and word 2 lands one
+  // slot lower. That cycle is fixed by the pass start alone, whatever the
+  // register-access timing and the listing backpressure.
   task automatic stored_errors();
     int double_word [4] = '{9, 14, 3, 2};
 
@@ -2300,6 +2303,8 @@ module agate_rdx_tb;
     build_base = 40'h00_3900_0000;
     for (int g = 0; g < 4; g++) begin
       segment_open(g, build_base);
+      if (g == 3)
+        put_record(g, 2'b10, random_next(), 32'd0);
       fill_to_end(g, 8);
       for (int w = 0; w < double_word[g]; w++)
         build_stored[g][w] = 63'd1 << ((3 * w + 5 * g) % 63);
