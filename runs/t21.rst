@@ -156,7 +156,30 @@ them:
    BENCH FAIL 1298.600 ns: commands: START of pass 0: read 1 of 0x008 taken 2.0 ns before the write's response returned 00222201, neither the old value 00222204 nor the new 00333301
    BENCH FAIL 1932.600 ns: commands pass 1: G2_ERRWORD after START: 0x064 reads 0000001f, expected 00000000 under mask ffffffff
 
-The coverage and mutants runs were made before ``test=fill_rate`` was added, and the bench
+A CI run from a fresh clone at 153e0e8 passed every part in 581 s, but its
+mutants check, while passing, left one control mutant beside the two that
+the top cannot catch: ``u_group3``'s ``filled_wide[2]`` stuck at 1 in the
+one-word shift of ``moved_double`` (``rtl/rdx_unpack.sv`` line 241). The
+bench's ``stored_errors`` opened group 3's double-error segment with a
+42-bit record, which the unpacker takes without a pop in the cycle in which
+word 2 arrives, so word 2 passed only through the no-shift cell. The
+segment now opens with a 66-bit record, which pops word 0 in that cycle
+(commit 06fa749). On a copy of the RTL with that one cell planted,
+``test=ecc`` then fails at listing beat 2582. The mutants check at 06fa749
+reads:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 314 s
+   all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   control: 100 % (at least 70), 20 of 20 caught
+   note: survivor 11 (all): rtl/rdx_fill_router.sv:126: ... u_router.last_grant_q
+   note: survivor 21 (all): rtl/rdx_unpack.sv:146: 'entry.head != HEAD_END' stuck at 1, ... u_group2.u_unpack.move_column
+
+The partition bench was not examined for the same weakness in its
+one-word shift.
+
+The coverage and mutants rows of the table were run before ``test=fill_rate`` was added, and the bench
 run with it. ``test=fill_rate`` printed ``FIGURE
 single_group_fill_cycles 502`` and failed, as it should, on a copy of the
 RTL whose router started with one credit (1,004 cycles). Gate-level
