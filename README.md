@@ -100,8 +100,9 @@ Release 2.0 is in progress on main (runs t20 and t21, `runs/t20.rst` and
 `runs/t21.rst`). Its RTL is that of commit 9cd45ed. On it the top's
 `bench` (with `test=commands` and `test=fill_rate`), `coverage` and
 `mutants` checks passed in separate `signoff run --only` runs of run t21
-(`coverage` and `mutants` before `test=fill_rate` was added), and
-`test=commands` failed on the RTL before it. The partition's RTL is
+(`coverage` before `test=fill_rate` was added, `mutants` at 06fa749 with
+20 of 20 control mutants caught), and `test=commands` failed on the RTL
+before it. The partition's RTL is
 unchanged. Both partitions were rebuilt and signed off with `--record` in
 the checkout (`rdx_group` SIGNOFF PASS, 28 passed, and `rdx_group_b`
 SIGNOFF PASS, 29 passed, `record` not applicable under `--record`), and
