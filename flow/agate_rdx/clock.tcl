@@ -23,7 +23,14 @@ set clock_trunk_buffer          BUFx16f_ASAP7_75t_L
 set clock_group_buffer          BUFx12f_ASAP7_75t_L
 set clock_tile_buffer           BUFx12f_ASAP7_75t_L
 set clock_delay_buffer          BUFx4_ASAP7_75t_L
-set clock_trunk_width           {M4:M7 *2}
+# The trunk is twice as wide on M6 and M7 only. The top's clk port (M4)
+# and the partitions' clk pins (M5) are 0.024 um wide, and a double-width
+# M4 or M5 wire or jog joined to them, or to a single via's enclosure, made
+# a non-rectangular shape that the detailed router kept as "Rect Only"
+# markers (runs t20 and t21). Routed alone, the trunk's ten nets kept three
+# such markers at the clk port with M4 and M5 doubled and none with M6 and
+# M7 alone (run t22).
+set clock_trunk_width           {M6:M7 *2}
 set clock_trunk_spacing         {M4:M7 *2}
 
 # ================================================================ partitions and tiles
