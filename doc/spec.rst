@@ -560,7 +560,8 @@ the mean arrival of the top's registers, and that mean may lie at most about
 Part                              Structure
 ================================  ===================================================
 trunk                             ``clk`` pin, 112 um east under ``u_group0`` on the
-                                  trunk's rule (double width and spacing, M4 to M7),
+                                  trunk's rule (double spacing on M4 to M7, double
+                                  width on M6 and M7 only),
                                   then three BUFx16f up the south channel to the tap
 partition branches                one BUFx12f in the spine above each column of
                                   partitions, driving the ``clk`` pins 20 um below

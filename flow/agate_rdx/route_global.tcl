@@ -144,7 +144,12 @@ report_check_types -max_slew -max_capacitance -violators > $out/reports/6_grt_de
 
 # ================================================================ setup
 # Setup is repaired on the routes. Hold is repaired in the next stage, with
-# the fast corner alone.
+# the fast corner alone. On global-route parasitics, repair_timing stopped
+# with EST-0104 (inconsistent parasitics state) as soon as an endpoint
+# missed, even straight after a new global route and estimate (run t22),
+# so it runs on placement parasitics, as repair_design does above, and the
+# routed stages repair setup again on the extraction.
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $clock_setup_margin
 detailed_placement -max_displacement {100 100}
 global_route -congestion_iterations 100 \
