@@ -703,13 +703,15 @@ It then takes the nets round a partition through the spine (section 8.4),
 repairs slew and capacitance on placement parasitics with 25% of the limit
 in hand, routes again, sizes the drivers of nets that still read over 100
 ps at SS on the global routes (a resized cell keeps its net's route), and
-repairs setup on the global routes. Repair cells are legalized within 100
+repairs setup on placement parasitics. Repair cells are legalized within 100
 um, because repair_design places some buffers over a partition, beyond the
 legalizer's default reach. Its repair on global-route parasitics stops in
 its own legalization (DPL-0036), which is why slew is repaired on placement
-parasitics. These parasitics read long top nets 20 to 30 ps under the
+parasitics, and repair_timing on global-route parasitics stopped with
+EST-0104 (inconsistent parasitics state) as soon as an endpoint missed (run
+t22). Placement parasitics read long top nets 20 to 30 ps under the
 extraction at 150 ps, so the margin covers that and leaves B's 110 ps limit
-nearly met.
+nearly met; the routed stages repair setup again on the extraction.
 
 The hold misses at FF come from short paths between flops on different
 leaves of the register tree: scan shifts from QN to SI and the FIFOs'

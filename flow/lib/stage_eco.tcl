@@ -641,7 +641,8 @@ write_verilog $out/$eco_stage.v
 # this session.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/$eco_stage.spef
-read_spef -corner SS $out/$eco_stage.spef
-read_spef -corner FF $out/$eco_stage.spef
+foreach eco_corner $eco_corners {
+    read_spef -corner $eco_corner $out/$eco_stage.spef
+}
 report_worst_paths $eco_stage 20
 write_figures $eco_stage
