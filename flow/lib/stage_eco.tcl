@@ -395,8 +395,10 @@ puts "eco: $emptied empty nets removed"
 
 # A session without the detailed route leaves its changed nets with guides
 # and no wires, for the next session of the stage to route.
-if {[file isfile flow/$block/hold_count.tcl]} {
-    source flow/$block/hold_count.tcl
+# (The level's name is read from BLOCK, because $block names the database
+# block from the routing section on.)
+if {[file isfile flow/$::env(BLOCK)/hold_count.tcl]} {
+    source flow/$::env(BLOCK)/hold_count.tcl
     report_hold_cells $eco_stage
 }
 if {!$eco_route_on} {
