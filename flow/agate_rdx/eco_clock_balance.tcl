@@ -100,6 +100,130 @@ foreach leaf $leaves {
 set balance_target [expr {$sum / $count}]
 puts [format "balance: target %.1f ps, window %.1f ps either side" $balance_target $balance_window]
 
+# ================================================================ builder's chains
+# The tree stage takes out the builder's delay chains by their top-level
+# name (delaybuf_N), so the chains that the builder put inside a unit
+# (u_regs/delaybuf_N_clk and the like, 17 cells in run t22) stay in. On the
+# extraction the leaves behind u_regs's chain of seven were the late end of
+# the tree (568 to 619 ps against a target of 475 ps in run t22), which
+# sizing a leaf driver cannot reach. From the head of each chain whose
+# leaves lie late, as many cells are taken out as bring the middle of those
+# leaves nearest the target. The loads move to the cell's input net, as the
+# hold trim does it, and the emptied nets are removed after the stage's
+# incremental route.
+proc balance_is_chain {inst} {
+    return [string match *delaybuf_* [$inst getName]]
+}
+
+proc balance_chain_heads {} {
+    set heads {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![balance_is_chain $inst]} {
+            continue
+        }
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![balance_is_chain [$driver getInst]]} {
+            lappend heads $inst
+        }
+    }
+    return $heads
+}
+
+# The chain from its head: each next cell is the only load of the one before.
+proc balance_chain {head} {
+    set chain [list $head]
+    while 1 {
+        set net [[[lindex $chain end] findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] != 1 || ![balance_is_chain [lindex $loads 0]]} {
+            return $chain
+        }
+        lappend chain [lindex $loads 0]
+    }
+}
+
+# Names of the tree cells behind an instance, through buffers and gates.
+proc balance_tree_behind {inst} {
+    set found [dict create [$inst getName] 1]
+    set front [list $inst]
+    while {[llength $front]} {
+        set next {}
+        foreach cell $front {
+            set output [$cell getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [[$output getNet] getITerms] {
+                set load [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {[$iterm isInputSignal] && [regexp {^(BUF|ICG|INV|HB)} $master]
+                    && ![dict exists $found [$load getName]]} {
+                    dict set found [$load getName] 1
+                    lappend next $load
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+set chain_removed 0
+foreach head [balance_chain_heads] {
+    set chain [balance_chain $head]
+    set behind_chain [balance_tree_behind [lindex $chain end]]
+    set early 1e9
+    set late 0.0
+    foreach leaf $leaves {
+        lassign $leaf cell sinks
+        if {[dict exists $behind_chain [[sta::sta_to_db_inst $cell] getName]]} {
+            set arrival [balance_mean $sinks]
+            set early [expr {min($early, $arrival)}]
+            set late [expr {max($late, $arrival)}]
+        }
+    }
+    if {$late <= $balance_target + $balance_window} {
+        continue
+    }
+    # The delay that each cell of the chain adds, input to output.
+    set middle [expr {($early + $late) / 2.0}]
+    set best_count 0
+    set best_error [expr {abs($middle - $balance_target)}]
+    set removed 0.0
+    set count 0
+    foreach inst $chain {
+        set delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+                         - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+        set removed [expr {$removed + $delay}]
+        incr count
+        if {abs($middle - $removed - $balance_target) < $best_error} {
+            set best_count $count
+            set best_error [expr {abs($middle - $removed - $balance_target)}]
+        }
+    }
+    puts [format "balance: chain from %s, %d cells, leaves behind it %.1f to %.1f ps, %d taken out" \
+        [$head getName] [llength $chain] $early $late $best_count]
+    foreach inst [lrange $chain 0 [expr {$best_count - 1}]] {
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm Y] getNet]
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $input_net
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr chain_removed
+    }
+}
+set leaves [balance_leaves]
+balance_summary "after the chains, $chain_removed cells taken out" $leaves
+
 # ================================================================ tree nets
 # Nets inside the tree, from clock gates and tree buffers to the leaf
 # drivers. An ICGx1 gave its leaf buffers 227 ps of input slew and a BUFx16f
