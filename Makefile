@@ -285,12 +285,44 @@ flat-hold-post2: post2-top final-group
 post3-top: post2-top flat-hold-post2
 	$(call top_post_stage,6_post2,6_post3,flow/agate_rdx/post_leaves.tcl,flow/agate_rdx/eco_clock_leaf_size.tcl)
 
+# A fourth routed stage repairs hold in every mode and corner, where the
+# stages before it repair func at FF alone: six sessions, one a mode and
+# corner, list every endpoint's slack on the third stage's extraction, and
+# one session at SS puts delay cells in front of each endpoint below zero
+# (post_shift_hold.tcl), repairs slew on the extraction and routes the
+# changed nets.
+POST4_LISTS := $(TOP)/post4
+.PHONY: post4-top
+post4-top: post3-top
+	@$(STAGE) --name $(TOP)/6_post4_measure --log $(TOP)/logs/6_post4_measure.log \
+	    --inputs $(TOP)/6_post3.odb $(TOP)/6_post3.spef $(GROUP_VIEWS) $(TOP_LIB) flow/agate_rdx/stage_eco_b.tcl \
+	             flow/agate_rdx/clock.tcl flow/agate_rdx/shift.sdc \
+	    --outputs $(foreach m,func shift,$(foreach c,SS TT FF,$(POST4_LISTS)/$(m)_$(c).endpoints)) \
+	    --settings BLOCK=agate_rdx OUT=$(TOP) THREADS=2 ECO_PHASE=measure ECO_FROM=6_post3 \
+	               ECO_SPEF=$(TOP)/6_post3.spef ECO_LISTS=$(POST4_LISTS) ECO_HOLD_MARGIN=3.0 \
+	    -- sh -c 'status=0; pids=""; \
+	         for mode in func shift; do for corner in SS TT FF; do \
+	           CORNER=$$corner ECO_MODE=$$mode $(OPENROAD) flow/agate_rdx/stage_eco_b.tcl \
+	             > $(TOP)/logs/6_post4_measure_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	         done; done; \
+	         for pid in $$pids; do wait $$pid || status=1; done; \
+	         grep -h "^eco_b: .* \(hold\|setup\):" $(TOP)/logs/6_post4_measure_*.log; exit $$status'
+	@$(STAGE) --name $(TOP)/6_post4 --log $(TOP)/logs/6_post4.log \
+	    --inputs $(TOP)/6_post3.odb $(TOP)/6_post3.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
+	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/post_shift_hold.tcl \
+	             flow/agate_rdx/hold_count.tcl \
+	             $(foreach m,func shift,$(foreach c,SS TT FF,$(POST4_LISTS)/$(m)_$(c).endpoints)) \
+	    --outputs $(TOP)/6_post4.odb $(TOP)/6_post4.spef $(TOP_RUN) \
+	    ECO_FROM=6_post3 ECO_STAGE=6_post4 ECO_SPEF=6_post3 ECO_CORNERS=SS ECO_REPAIRS=design \
+	    ECO_STEPS=flow/agate_rdx/post_shift_hold.tcl POST_LISTS=$(POST4_LISTS) \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+
 # The top finishes its last routed stage.
-final-top: post3-top final-group
+final-top: post4-top final-group
 	@$(STAGE) --name $(TOP)/final --log $(TOP)/logs/6_final.log \
-	    --inputs $(TOP)/6_post3.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
+	    --inputs $(TOP)/6_post4.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
 	             flow/lib/stage_finish.tcl \
-	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_post3 \
+	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_post4 \
 	    -- $(OPENROAD) flow/lib/stage_finish.tcl
 
 views-top: final-top

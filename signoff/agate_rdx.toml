@@ -55,6 +55,15 @@ from   = ["rst_n", "reg_rst_n"]
 modes  = ["func", "shift"]
 reason = "asynchronous reset pins, each taken by a two-flop synchronizer on clk"
 
+# func.sdc declares setup from scan_in false (specification, section 8.6),
+# so sign-off takes these inputs as asynchronous there.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_group*.scan_in"]
+modes  = ["func"]
+reason = "scan data into the partitions' chains: in func scan_en and test_mode are held at 0, so every scan flop takes D and no scan_in bit is captured (make scan-proof)"
+
 # ================================================================ scan
 [[inserted]]
 hold   = { scan_en = 0 }

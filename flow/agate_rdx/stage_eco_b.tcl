@@ -51,6 +51,19 @@ if {$eco_phase eq "parasitics"} {
 
 read_mode_sdc $eco_mode
 
+# In shift mode the SDC holds scan_en and test_mode at 1, and OpenSTA passes
+# no clock edge through a clock gate whose enable is held at 1, so the
+# registers behind the gates (the whole clk_reg branch among them) went
+# untimed here while sign-off times them: it read 65 register-port inputs
+# up to 87.6 ps short of hold in shift on run t22's third routed stage,
+# where this session read none. The measure therefore frees both, which
+# times the clock through every gate and both the D and SI pins of each
+# scan flop (s_axil_wdata[22] into u_regs/write_data_q[22] then reads -83.0
+# ps at SS).
+if {$eco_phase eq "measure" && [string match shift* $eco_mode]} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
 # The SDCs carry sign-off's derates. Sign-off also times recovery, removal
 # and clock-gating checks.
 sta::set_recovery_removal_checks_enabled 1
