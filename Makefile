@@ -317,12 +317,27 @@ post4-top: post3-top
 	    ECO_STEPS=flow/agate_rdx/post_shift_hold.tcl POST_LISTS=$(POST4_LISTS) \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 
+# A fifth routed stage mends the pins that the fourth stage's extraction
+# reads over the slew limit at SS (post_slew.tcl): a repeater halfway along
+# a long single-load wire, drivers sized up; then the stage's repair_design
+# and a route of the changed nets.
+.PHONY: post5-top
+post5-top: post4-top
+	@$(STAGE) --name $(TOP)/6_post5 --log $(TOP)/logs/6_post5.log \
+	    --inputs $(TOP)/6_post4.odb $(TOP)/6_post4.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
+	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/post_slew.tcl \
+	             flow/agate_rdx/hold_count.tcl \
+	    --outputs $(TOP)/6_post5.odb $(TOP)/6_post5.spef $(TOP_RUN) \
+	    ECO_FROM=6_post4 ECO_STAGE=6_post5 ECO_SPEF=6_post4 ECO_CORNERS=SS ECO_REPAIRS=design \
+	    ECO_STEPS=flow/agate_rdx/post_slew.tcl \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+
 # The top finishes its last routed stage.
-final-top: post4-top final-group
+final-top: post5-top final-group
 	@$(STAGE) --name $(TOP)/final --log $(TOP)/logs/6_final.log \
-	    --inputs $(TOP)/6_post4.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
+	    --inputs $(TOP)/6_post5.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
 	             flow/lib/stage_finish.tcl \
-	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_post4 \
+	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_post5 \
 	    -- $(OPENROAD) flow/lib/stage_finish.tcl
 
 views-top: final-top

@@ -763,10 +763,49 @@ that two builds at the same thread count give the same bytes, and every
 incremental global route writes its congestion report to a named file in
 ``build/agate_rdx/reports/``.
 
+The tree builder pads gated branches with chains of delay cells, which the
+tree stage takes out by their top-level name (``delaybuf_N``) only; chains
+that the builder puts inside a unit (``u_regs/delaybuf_N_clk``) stay. The
+first routed stage therefore takes cells out of each such chain, from its
+head, until the middle of the leaves behind it lies nearest the target. In
+run t22 the register port's chain of seven held its leaves at 568 to 619
+ps against a target of 475 ps; six were taken out, and the tree's leaves
+then lay from 452 to 549 ps.
+
+A fourth routed stage (``make post4-top``) times the third stage's
+extraction in func and shift mode at SS, TT and FF, one session each, and
+puts delay cells in front of every endpoint below zero in any of them, to
+10 ps at each corner where func setup at SS keeps 20 ps; it then repairs
+slew on the extraction at SS and routes the changed nets. The three stages
+before it repair hold in func at FF alone. In shift mode, where test_mode
+and scan_en hold every clock gate open, OpenSTA passes no clock edge
+through a gate whose enable is held at 1, so the flow's shift sessions
+leave the registers behind the gates untimed while sign-off times them.
+The measure sessions free both inputs for that reason. In run t22 they
+read 66 register-port inputs (``s_axil_*`` into the ``clk_reg`` registers,
+about 110 ps behind the mean arrival of ``clk`` that the shift-mode input
+budgets refer to) up to 83 ps short at SS, and sign-off 87.6 ps; the stage
+put 139 delay cells in front of them.
+
+A fifth routed stage (``make post5-top``) mends the pins that the fourth
+stage's extraction reads over the slew limit at SS
+(``flow/agate_rdx/post_slew.tcl``). repair_design times a net that it has
+changed from the platform's wire estimate, which reads a long wire lighter
+than extraction does: in run t22 the fourth stage put a BUFx2 next to the
+BUFx12f that drove a 114 um scan-input wire to ``u_router``, and the BUFx2
+then drove the whole wire (224.8 ps at its far end, sign-off's figure). Five
+``scan_out`` port nets, 49 to 57 um from BUFx2 and BUFx3 output buffers to
+the pins with the SDC's 10 fF load, read 151 to 153 ps. The stage puts a
+BUFx12f halfway along each single-load net whose driver lies more than 80
+um from the load and sizes its buffer driver to BUFx12f, sizes every other
+such net's buffer driver to BUFx6f, keeping its flavour, and stops on a net
+that neither mends. It then runs the stage's repair_design and routes the
+changed nets. The final stage reads this stage's database.
+
 8.6 Stepping B of the top
 -------------------------
 
-Stepping B takes the A top's routed database after its last routed stage
+Stepping B takes the A top's routed database after its fifth routed stage
 and its extraction, and changes cells only: delay cells are added or sized
 up, signal drivers are sized up and buffers are added. Clock cells, the
 partitions, the SRAMs and every other cell keep their places. The top is
