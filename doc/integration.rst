@@ -14,14 +14,17 @@ four ``rdx_group`` partitions and the two tile SRAMs. The chip places and
 connects ``agate_rdx`` alone. The partitions lie inside its layout and its
 netlist hierarchy, and none of their pins is seen by the chip. The outline,
 pins, power grid and macro places in this note are read from the final DEF
-of run t11, and the ECO rounds of runs t12 to t16 kept them. The timing
-figures are those of run t16 after its fourteenth ECO round (stepping B: run
-t18 B), read again in release 1.2 (commit bee7606, run t19) to the last
-digit, except where another run is named:
-rounds 12 to 14 added buffers in the spine, the channel and the east column
-and changed no pin, outline, grid, macro or clock buffer. The hand-off views
-of ``make handoff`` follow the checkout: at release 1.2 they are built from
-the layouts of run t19 (those of runs g21, g24, t16 and t18 B).
+of run t22, the top laid out at the RTL of commit 9cd45ed on the floorplan
+of run t20; the outline and the macro places are those of release 1.2
+(run t11's), and the port pins lie elsewhere along the same edges (section
+2). The
+timing, clock, power and IR figures in sections 3 to 7 are release 1.2's
+(run t16 after its fourteenth ECO round, stepping B run t18 B, read again
+in run t19 at commit bee7606) where no later run is named; the README gives
+run t22's sign-off figures. The hand-off views of ``make handoff`` follow
+the checkout: at release 1.2 they are built from the layouts of run t19
+(those of runs g21, g24, t16 and t18 B), on main from those of runs t21
+(partitions) and t22 (tops).
 
 1.1 Outline and layers
 ----------------------
@@ -102,7 +105,7 @@ views stage writes every abstract the same way.
 Every signal pin is a rectangle on the outline, 0.024 um wide and 0.084 um
 deep into the block, on M4 on the west and east edges and on M5 on the north
 and south edges. Pins are at least two tracks apart and keep 2 um from the
-corners. The tables below are made from the final DEF of run t11 by:
+corners. The tables below are made from the final DEF of run t22 by:
 
 .. code-block:: text
 
@@ -122,8 +125,8 @@ The clock and reset pins are given below, with positions in um along the edge fr
 Port           Edge   Layer  Pins  From     To
 =============  =====  =====  ====  =======  =======
 ``clk``        west   M4     1     4.908    4.908
-``rst_n``      south  M5     1     105.324  105.324
-``reg_rst_n``  south  M5     1     105.420  105.420
+``rst_n``      south  M5     1     110.316  110.316
+``reg_rst_n``  south  M5     1     110.412  110.412
 =============  =====  =====  ====  =======  =======
 
 The pins of the fill stream are given below, with positions in um along the edge from its west or south end.
@@ -131,35 +134,36 @@ The pins of the fill stream are given below, with positions in um along the edge
 ==================================================  ====  =====  ====  =======  =======
 Port                                                Edge  Layer  Pins  From     To
 ==================================================  ====  =====  ====  =======  =======
-``s_fill_tdata[247:192, 183:128, 119:64, 55:0]``    west  M4     224   117.420  152.652
-``s_fill_tuser[79:0]``                              west  M4     80    129.996  150.252
-``s_fill_tready``                                   west  M4     1     130.188  130.188
-``s_fill_tdest[1:0]``                               west  M4     2     130.284  130.476
-``s_fill_tvalid``                                   west  M4     1     130.860  130.860
-``s_fill_tlast``                                    west  M4     1     134.604  134.604
+``s_fill_tuser[79:0]``                              west  M4     80    117.900  137.772
+``s_fill_tdata[247:192, 183:128, 119:64, 55:0]``    west  M4     224   118.668  152.460
+``s_fill_tdest[1:0]``                               west  M4     2     124.236  124.620
+``s_fill_tready``                                   west  M4     1     124.524  124.524
+``s_fill_tvalid``                                   west  M4     1     125.004  125.004
+``s_fill_tlast``                                    west  M4     1     136.620  136.620
 ``s_fill_tdata[255:248, 191:184, 127:120, 63:56]``  west  M4     32    176.940  179.916
 ==================================================  ====  =====  ====  =======  =======
 
 The pins of the listing stream are given below, with positions in um along the edge from its west or south end.
 
-=======================  ====  =====  ====  =======  =======
-Port                     Edge  Layer  Pins  From     To
-=======================  ====  =====  ====  =======  =======
-``m_list_tdata[127:0]``  east  M4     128   107.436  141.804
-``m_list_tlast``         east  M4     1     131.628  131.628
-``m_list_tvalid``        east  M4     1     131.916  131.916
-``m_list_tready``        east  M4     1     132.012  132.012
-=======================  ====  =====  ====  =======  =======
+========================  ====  =====  ====  =======  =======
+Port                      Edge  Layer  Pins  From     To
+========================  ====  =====  ====  =======  =======
+``m_list_tdata[76:0]``    east  M4     77    125.004  139.500
+``m_list_tlast``          east  M4     1     128.940  128.940
+``m_list_tready``         east  M4     1     129.420  129.420
+``m_list_tvalid``         east  M4     1     129.516  129.516
+``m_list_tdata[127:77]``  east  M4     51    178.284  183.084
+========================  ====  =====  ====  =======  =======
 
 The pins of the column stream are given below, with positions in um along the edge from its west or south end.
 
 ======================  ====  =====  ====  =======  =======
 Port                    Edge  Layer  Pins  From     To
 ======================  ====  =====  ====  =======  =======
-``m_col_tdata[255:0]``  east  M4     256   80.076   151.596
-``m_col_tready``        east  M4     1     133.548  133.548
-``m_col_tlast``         east  M4     1     134.700  134.700
-``m_col_tvalid``        east  M4     1     134.988  134.988
+``m_col_tdata[255:0]``  east  M4     256   80.076   154.188
+``m_col_tlast``         east  M4     1     133.260  133.260
+``m_col_tready``        east  M4     1     134.412  134.412
+``m_col_tvalid``        east  M4     1     134.508  134.508
 ======================  ====  =====  ====  =======  =======
 
 The pins of the register port and the interrupt are given below, with positions in um along the edge from its west or south end.
@@ -167,25 +171,25 @@ The pins of the register port and the interrupt are given below, with positions 
 =======================  =====  =====  ====  =======  =======
 Port                     Edge   Layer  Pins  From     To
 =======================  =====  =====  ====  =======  =======
-``s_axil_wdata[31:0]``   north  M5     32    107.916  122.892
-``s_axil_awaddr[11:0]``  north  M5     12    113.676  121.740
-``clk_reg_out``          north  M5     1     113.772  113.772
-``s_axil_araddr[11:0]``  north  M5     12    113.964  122.508
-``irq``                  north  M5     1     114.156  114.156
-``s_axil_rdata[31:0]``   north  M5     32    114.348  122.988
-``s_axil_arvalid``       north  M5     1     114.732  114.732
-``s_axil_rresp[1:0]``    north  M5     2     115.116  122.028
-``s_axil_bresp[1:0]``    north  M5     2     115.212  121.548
-``s_axil_wready``        north  M5     1     115.308  115.308
-``s_axil_arready``       north  M5     1     115.596  115.596
-``s_axil_wstrb[3:0]``    north  M5     4     115.884  118.764
-``s_axil_bready``        north  M5     1     117.708  117.708
-``s_axil_awready``       north  M5     1     117.804  117.804
-``s_axil_wvalid``        north  M5     1     118.572  118.572
-``s_axil_bvalid``        north  M5     1     118.956  118.956
-``s_axil_rvalid``        north  M5     1     119.820  119.820
-``s_axil_awvalid``       north  M5     1     120.780  120.780
-``s_axil_rready``        north  M5     1     121.836  121.836
+``s_axil_wdata[31:0]``   north  M5     32    110.124  122.796
+``s_axil_araddr[11:0]``  north  M5     12    113.868  122.700
+``s_axil_awaddr[11:0]``  north  M5     12    113.964  121.740
+``clk_reg_out``          north  M5     1     114.060  114.060
+``irq``                  north  M5     1     114.348  114.348
+``s_axil_rdata[31:0]``   north  M5     32    114.444  122.892
+``s_axil_rresp[1:0]``    north  M5     2     114.828  122.220
+``s_axil_bvalid``        north  M5     1     115.596  115.596
+``s_axil_bresp[1:0]``    north  M5     2     115.692  116.652
+``s_axil_arvalid``       north  M5     1     115.980  115.980
+``s_axil_wvalid``        north  M5     1     116.268  116.268
+``s_axil_wstrb[3:0]``    north  M5     4     117.804  122.988
+``s_axil_awvalid``       north  M5     1     117.996  117.996
+``s_axil_rready``        north  M5     1     118.092  118.092
+``s_axil_rvalid``        north  M5     1     119.916  119.916
+``s_axil_wready``        north  M5     1     120.396  120.396
+``s_axil_bready``        north  M5     1     120.876  120.876
+``s_axil_awready``       north  M5     1     121.260  121.260
+``s_axil_arready``       north  M5     1     122.028  122.028
 =======================  =====  =====  ====  =======  =======
 
 The test pins are given below, with positions in um along the edge from its west or south end.
@@ -198,7 +202,7 @@ Port                 Edge   Layer  Pins  From     To
 ``scan_en``          south  M5     1     94.764   94.764
 ``scan_in[19:16]``   south  M5     4     94.860   95.148
 ``test_mode``        south  M5     1     95.244   95.244
-``scan_out[19:16]``  south  M5     4     110.412  110.700
+``scan_out[19:16]``  south  M5     4     110.220  110.700
 ``scan_in[15:8]``    south  M5     8     165.132  165.804
 ``scan_out[15:8]``   south  M5     8     170.412  179.052
 ===================  =====  =====  ====  =======  =======
