@@ -332,12 +332,27 @@ post5-top: post4-top
 	    ECO_STEPS=flow/agate_rdx/post_slew.tcl \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 
+# A sixth routed stage takes clock repeaters out in front of the sinks of
+# clk that lie more than 95 ps after the earliest at SS (post_skew.tcl), so
+# that skew through the hierarchy keeps under its 100 ps; then the stage's
+# repair_design and a route of the changed nets.
+.PHONY: post6-top
+post6-top: post5-top
+	@$(STAGE) --name $(TOP)/6_post6 --log $(TOP)/logs/6_post6.log \
+	    --inputs $(TOP)/6_post5.odb $(TOP)/6_post5.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
+	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/post_skew.tcl \
+	             flow/agate_rdx/hold_count.tcl \
+	    --outputs $(TOP)/6_post6.odb $(TOP)/6_post6.spef $(TOP_RUN) \
+	    ECO_FROM=6_post5 ECO_STAGE=6_post6 ECO_SPEF=6_post5 ECO_CORNERS=SS ECO_REPAIRS=design \
+	    ECO_STEPS=flow/agate_rdx/post_skew.tcl \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+
 # The top finishes its last routed stage.
-final-top: post5-top final-group
+final-top: post6-top final-group
 	@$(STAGE) --name $(TOP)/final --log $(TOP)/logs/6_final.log \
-	    --inputs $(TOP)/6_post5.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
+	    --inputs $(TOP)/6_post6.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
 	             flow/lib/stage_finish.tcl \
-	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_post5 \
+	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_post6 \
 	    -- $(OPENROAD) flow/lib/stage_finish.tcl
 
 views-top: final-top
