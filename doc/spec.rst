@@ -800,12 +800,26 @@ BUFx12f halfway along each single-load net whose driver lies more than 80
 um from the load and sizes its buffer driver to BUFx12f, sizes every other
 such net's buffer driver to BUFx6f, keeping its flavour, and stops on a net
 that neither mends. It then runs the stage's repair_design and routes the
-changed nets. The final stage reads this stage's database.
+changed nets.
+
+A sixth routed stage (``make post6-top``) keeps clk's skew through the
+hierarchy under its 100 ps at SS (``flow/agate_rdx/post_skew.tcl``). On the
+fifth stage's extraction it reads the arrival of every top-level register
+and SRAM clock pin of clk, and in front of each sink later than the
+earliest plus 95 ps it takes out buffers that are the only load of their
+input net, where every sink behind them stays at least 10 ps after the
+earliest, shortest merged net first, two a group at most, until the
+estimate brings the group under that limit; a late sink that none can mend
+stops the stage. In run t22 the fifth stage's layout read 111.0 ps (17
+``u_col_asm/write_data`` registers at 568.0 ps behind four BUFx12f
+repeaters along the channel between ``u_group0`` and ``u_group2``, against
+``u_merge`` at 457.0 ps), and the stage took two repeaters out. The final
+stage reads this stage's database.
 
 8.6 Stepping B of the top
 -------------------------
 
-Stepping B takes the A top's routed database after its fifth routed stage
+Stepping B takes the A top's routed database after its sixth routed stage
 and its extraction, and changes cells only: delay cells are added or sized
 up, signal drivers are sized up and buffers are added. Clock cells, the
 partitions, the SRAMs and every other cell keep their places. The top is

@@ -86,3 +86,11 @@ t21,agate_rdx,grt,-1.9,-1.9,,0,,6215.2,36445,RTL of 9cd45ed (register-port mends
 t21,agate_rdx,grt,0.0,0.0,-7.9,,,6566.7,39889,route stage hold at FF on placement parasitics to the SDC uncertainty alone (no 10 ps margin): 3533 endpoints short 2875 cells inserted; 3444 hold cells 5.35% of the cell area; FF session figures on the global routes
 t21,agate_rdx,route,,,,0,21,,,detailed route with the trunk rule kept stopped at iteration 12 with 21 Rect Only markers on clk clknet_clk_group_1 clknet_trunk_tap; those three routed again at the default width left 53 markers on M4 and M5 after six iterations; stage stopped by hand
 t21,agate_rdx,route,,,,0,25,,,route stage again with the rule off all 223 clock nets before the detailed route: same 3444 hold cells; 17032 markers after iteration 0 and 25 after iteration 7 (66 min); Rect Only at the partitions' clk pins the clk port and the trunk tap net; not ended in the session
+t22,agate_rdx,grt,0.0,0.0,,0,,6215.2,36445,trunk rule double width on M6 and M7 only; setup repaired on placement parasitics (EST-0104 on global-route ones); setup +16.8 ps at SS on the global routes; no overflow (577988 um)
+t22,agate_rdx,route,-61.6,,-9.6,0,0,6566.7,39889,hold at FF on placement parasitics to the SDC uncertainty alone: 3444 hold cells 5.35%; detailed route clean at iteration 6 (3327 s stage); figures on the route's extraction (setup one path m_col_tready into a clock-gate enable)
+t22,agate_rdx,post1,21.5,0.0,-20.3,,0,6714.1,43789,tree chains trimmed (u_regs 6 of 7 delay cells out; leaves 452.4 to 548.8 ps); 7191 hold cells 6.95%; setup at SS session hold at FF session
+t22,agate_rdx,post2,17.6,0.0,8.1,,0,6838.2,45796,9192 hold cells 8.64%; make flat-hold-post2 read flat hold at FF +4 ps
+t22,agate_rdx,post3,11.4,0.0,3.5,,0,6828.9,45665,9048 hold cells 8.46%; setup is sign-off's on its final database; sign-off FAIL: crossings (scan_in unlisted) slack (shift hold 65 endpoints -87.6 ps at SS) electrical (7 pins up to 153.9 ps)
+t22,agate_rdx,post4,19.0,0.0,12.0,,0,6842.3,45805,func and shift measured at SS TT FF with scan_en and test_mode free; 139 delay cells on 66 register-port inputs; hold at SS; 9187 hold cells 8.64%; sign-off FAIL on electrical alone (7 pins up to 224.8 ps; setup +13.8 hold +2.7 at FF)
+t22,agate_rdx,post5,18.9,0.0,12.0,,0,6843.1,45806,post_slew.tcl: one BUFx12f repeater and six buffer drivers sized up on the seven nets over 150 ps; no pin over at SS on its extraction; hold at SS; 684 s
+t22,agate_rdx,post6,18.9,0.0,12.0,,0,6842.5,45804,post_skew.tcl: clk_tree_5314626 and clk_tree_5814631 taken out (clk sinks over 552.0 ps at SS; skew through the hierarchy had read 111.0 ps on post5); 666 s
