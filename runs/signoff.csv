@@ -3,20 +3,21 @@ agate_rdx,bench_columns_per_kcycle,1000
 agate_rdx,bench_cycles,10730
 agate_rdx,bench_interleaved_latency_mean,1
 agate_rdx,bench_listing_records_per_kcycle,1000
+agate_rdx,bench_single_group_fill_cycles,502
 agate_rdx,bench_unheld_latency_max,9
-agate_rdx,cell_area_um2,6714.4
+agate_rdx,cell_area_um2,6842.53
 agate_rdx,core_area_um2,70241.5
 agate_rdx,die_area_um2,72550.1
-agate_rdx,excepted_endpoints,8
-agate_rdx,exceptions,8
-agate_rdx,hold_slack_ns,0.008608
+agate_rdx,excepted_endpoints,48
+agate_rdx,exceptions,10
+agate_rdx,hold_slack_ns,0.002716
 agate_rdx,max_delays_ns,1
 agate_rdx,period_ns,1
-agate_rdx,power_mw,192.794
-agate_rdx,setup_slack_ns,0.006698
-agate_rdx,synth_cells,28783
-agate_rdx,timed_endpoints,42480
-agate_rdx,wire_length_um,520097
+agate_rdx,power_mw,193.645
+agate_rdx,setup_slack_ns,0.011576
+agate_rdx,synth_cells,28749
+agate_rdx,timed_endpoints,42440
+agate_rdx,wire_length_um,519024
 agate_rdx_b,bench_columns_per_kcycle,1000
 agate_rdx_b,bench_cycles,10730
 agate_rdx_b,bench_interleaved_latency_mean,1
