@@ -274,3 +274,49 @@ first round, started on the fifth stage, was stopped for the sixth, and
 with it the sign-off run on the fifth stage's layout, which ran in the same
 process group (``bench`` had passed in it, 15 of 15); B was started again
 on the sixth stage.
+
+Sign-off of the sixth stage
+---------------------------
+
+``make signoff-top SIGNOFF_FLAGS=--record`` on the sixth stage's final
+database (19:33 to about 20:10 UTC, beside B's first round and the project
+checks):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed (worst wire13421/A 0.147 ns, at most 0.15)
+   PASS  slack        36 of 36 items passed (setup 0.011576 ns, m_col_tready to u_col_asm/_17190_/ENA)
+   PASS  drc          3 of 3 items passed, 2128 s
+   SIGNOFF PASS agate_rdx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold +12.1 ps at SS, +8.3 TT, +2.7 FF; power 193.6 mW and IR drop 1.75%
+(estimates on the abstract SRAM models); 45,804 cells, 6,842.5 um2. Its
+figures are the agate_rdx rows of ``runs/signoff.csv``.
+
+Project checks run on it: ``make flat-timing`` met (func setup +23 ps at
+SS, hold +12 ps SS and +3 ps FF; shift met), ``make pdn-vias`` 0 of 3,666
+rails short, ``make clock-report`` failed at SS:
+
+.. code-block:: text
+
+   clock_insertion_clk_SS_ps              557.3     600.0 PASS
+   clock_skew_clk_SS_ps                   100.3     100.0 FAIL
+   clock_skew_clk_TT_ps                    82.4     100.0 PASS
+   clock_skew_clk_FF_ps                    72.3     100.0 PASS
+
+The late ``write_data`` registers came down from 568.0 to 557.3 ps, 10.7
+ps where the stage estimated 22.5 from the repeater's own delay, because
+the wire that the removal merges is longer. ``layout-metrics`` (its
+partition half read hold cells 7.19%, SLVT 18.10%, clock slew 55.9 ps at
+SS), ``scan-proof``, the scan-shift checks, ``ir-sum``, ``ir-map`` and
+``xcheck`` were not run on this layout, and the B top's rounds were still
+running when the run was recorded.
+
+What is open
+------------
+
+- clk skew 100.3 ps at SS against 100 ps (pending row
+  ``agate_rdx_clock_skew``); a mend must take the estimate of the merged
+  wire into the sixth stage, or take the third repeater out.
+- The B top on the sixth stage, its sign-off and flat timing.
+- The tree stage's ``delaybuf_N`` match (section "First routed stage").
