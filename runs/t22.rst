@@ -306,9 +306,9 @@ rails short, ``make clock-report`` failed at SS:
 
 The late ``write_data`` registers came down from 568.0 to 557.3 ps, 10.7
 ps where the stage estimated 22.5 from the repeater's own delay, because
-the wire that the removal merges is longer. ``layout-metrics`` (its
-partition half read hold cells 7.19%, SLVT 18.10%, clock slew 55.9 ps at
-SS), ``scan-proof``, the scan-shift checks, ``ir-sum``, ``ir-map`` and
+the wire that the removal merges is longer. ``make layout-metrics`` passed (top: hold
+cells 8.64%, SLVT 7.31%; partition 7.19% and 18.10%) and ``make
+scan-proof`` passed. The scan-shift checks, ``ir-sum``, ``ir-map`` and
 ``xcheck`` were not run on this layout, and the B top's rounds were still
 running when the run was recorded.
 

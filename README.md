@@ -122,8 +122,9 @@ drop 1.75%, estimates on the abstract SRAM models; its rows are in
 at SS against the 100 ps cap** (82.4 TT, 72.3 FF; insertion 557.3 ps): the
 sixth stage took two repeaters out and gained 10.7 ps where it estimated
 22.5, because the merged wire is longer. That miss stands in
-`signoff/pending`. `layout-metrics`, `scan-proof` and the scan-shift,
-IR-sum, IR-map and four-state checks were not run on this layout.
+`signoff/pending`. `layout-metrics` (hold cells 8.64%, SLVT 7.31%) and
+`scan-proof` passed; the scan-shift, IR-sum, IR-map and four-state checks
+were not run on this layout.
 
 The B top on the new A has not been built to its end: its five rounds and
 wire step were started on the sixth stage at the end of run t22 and had
