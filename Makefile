@@ -347,12 +347,28 @@ post6-top: post5-top
 	    ECO_STEPS=flow/agate_rdx/post_skew.tcl \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 
+# A seventh routed stage takes out, in front of clk sinks that are still
+# later than the earliest plus 95 ps at SS, the first buffer on their clock
+# path whose loads are all clock buffers (post_bypass.tcl), so that they
+# lose one level; then the stage's repair_design and a route of the changed
+# nets.
+.PHONY: post7-top
+post7-top: post6-top
+	@$(STAGE) --name $(TOP)/6_post7 --log $(TOP)/logs/6_post7.log \
+	    --inputs $(TOP)/6_post6.odb $(TOP)/6_post6.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
+	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/post_bypass.tcl \
+	             flow/agate_rdx/hold_count.tcl \
+	    --outputs $(TOP)/6_post7.odb $(TOP)/6_post7.spef $(TOP_RUN) \
+	    ECO_FROM=6_post6 ECO_STAGE=6_post7 ECO_SPEF=6_post6 ECO_CORNERS=SS ECO_REPAIRS=design \
+	    ECO_STEPS=flow/agate_rdx/post_bypass.tcl \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+
 # The top finishes its last routed stage.
-final-top: post6-top final-group
+final-top: post7-top final-group
 	@$(STAGE) --name $(TOP)/final --log $(TOP)/logs/6_final.log \
-	    --inputs $(TOP)/6_post6.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
+	    --inputs $(TOP)/6_post7.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
 	             flow/lib/stage_finish.tcl \
-	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_post6 \
+	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_post7 \
 	    -- $(OPENROAD) flow/lib/stage_finish.tcl
 
 views-top: final-top
