@@ -813,13 +813,30 @@ estimate brings the group under that limit; a late sink that none can mend
 stops the stage. In run t22 the fifth stage's layout read 111.0 ps (17
 ``u_col_asm/write_data`` registers at 568.0 ps behind four BUFx12f
 repeaters along the channel between ``u_group0`` and ``u_group2``, against
-``u_merge`` at 457.0 ps), and the stage took two repeaters out. The final
+``u_merge`` at 457.0 ps), and the stage took two repeaters out. Their own
+delays promised 22.5 ps for that group, and the sixth stage's layout read
+it 10.7 ps earlier, with skew at 100.3 ps: the merged wire is longer.
+
+A seventh routed stage (``make post7-top``) takes one clock level away
+from sinks that still lie later than the earliest plus 95 ps at SS
+(``flow/agate_rdx/post_bypass.tcl``). On the sixth stage's extraction it
+walks each such sink's clock path back from the sink and takes out the
+first buffer whose loads are all clock buffers and whose input net a
+buffer drives, moving its loads to that input net, where every sink behind
+it stays at least 10 ps after the earliest with the buffer's whole delay
+taken off, and where half that delay brings the group under the limit; a
+late sink that no buffer mends stops the stage. In run t23 the 17
+``u_col_asm/write_data`` registers of the sixth stage, at 556.5 to 557.3
+ps, hung behind two leaf buffers on one more buffer (26.3 ps of its own)
+where their neighbouring leaf hangs on that buffer's input net directly;
+the stage took it out, and the group came to 535.5 to 537.4 ps on the
+stage's final extraction. The final
 stage reads this stage's database.
 
 8.6 Stepping B of the top
 -------------------------
 
-Stepping B takes the A top's routed database after its sixth routed stage
+Stepping B takes the A top's routed database after its seventh routed stage
 and its extraction, and changes cells only: delay cells are added or sized
 up, signal drivers are sized up and buffers are added. Clock cells, the
 partitions, the SRAMs and every other cell keep their places. The top is
