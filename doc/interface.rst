@@ -24,47 +24,47 @@ The ports of ``agate_rdx`` are given below, grouped by interface. The budgets
 are input and output delays counted from the mean clock arrival at the port
 registers.
 
-==================  ====  =====  ============  =======  ==========================
-Port                Dir   Width  Clock         Budget   Notes
-==================  ====  =====  ============  =======  ==========================
-``clk``             in    1                             southwest corner
-``rst_n``           in    1                             core reset, active low
-``reg_rst_n``       in    1                             register reset, active low
-``s_fill_tvalid``   in    1      ``clk``       550 ps
-``s_fill_tready``   out   1      ``clk``       550 ps
-``s_fill_tdata``    in    256    ``clk``       550 ps   four words, 56 bits each
-``s_fill_tdest``    in    2      ``clk``       550 ps   group
-``s_fill_tuser``    in    80     ``clk``       550 ps   base [39:0], end [79:40]
-``s_fill_tlast``    in    1      ``clk``       550 ps   last beat of a segment
-``m_list_tvalid``   out   1      ``clk``       400 ps
-``m_list_tready``   in    1      ``clk``       400 ps
-``m_list_tdata``    out   128    ``clk``       400 ps   section 3.1
-``m_list_tlast``    out   1      ``clk``       400 ps   trailer beat only
-``m_col_tvalid``    out   1      ``clk``       500 ps
-``m_col_tready``    in    1      ``clk``       500 ps
-``m_col_tdata``     out   256    ``clk``       500 ps   section 3.2
-``m_col_tlast``     out   1      ``clk``       500 ps   last column of a tile
-``clk_reg_out``     out   1                             forwarded ``clk_reg``
-``s_axil_aw*``      in    12+1   ``clk_reg_out`` 900 ps ``awvalid``, ``awaddr``
-``s_axil_awready``  out   1      ``clk_reg_out`` 900 ps
-``s_axil_w*``       in    1+32+4 ``clk_reg_out`` 900 ps ``wvalid``, ``wdata``,
-                                                        ``wstrb``
-``s_axil_wready``   out   1      ``clk_reg_out`` 900 ps
-``s_axil_bvalid``   out   1      ``clk_reg_out`` 900 ps
-``s_axil_bresp``    out   2      ``clk_reg_out`` 900 ps always OKAY
-``s_axil_bready``   in    1      ``clk_reg_out`` 900 ps
-``s_axil_ar*``      in    12+1   ``clk_reg_out`` 900 ps ``arvalid``, ``araddr``
-``s_axil_arready``  out   1      ``clk_reg_out`` 900 ps
-``s_axil_rvalid``   out   1      ``clk_reg_out`` 900 ps
-``s_axil_rdata``    out   32     ``clk_reg_out`` 900 ps
-``s_axil_rresp``    out   2      ``clk_reg_out`` 900 ps always OKAY
-``s_axil_rready``   in    1      ``clk_reg_out`` 900 ps
-``irq``             out   1      ``clk_reg_out`` 450 ps level
-``scan_en``         in    1      ``clk``       2.0 ns   shift mode only
-``test_mode``       in    1      ``clk``       2.0 ns   shift mode only
-``scan_in``         in    20     ``clk``       2.0 ns   shift mode only
-``scan_out``        out   20     ``clk``       2.0 ns   shift mode only
-==================  ====  =====  ============  =======  ==========================
+==================  ====  ======  ===============  =======  ==========================
+Port                Dir   Width   Clock            Budget   Notes
+==================  ====  ======  ===============  =======  ==========================
+``clk``             in    1                                 southwest corner
+``rst_n``           in    1                                 core reset, active low
+``reg_rst_n``       in    1                                 register reset, active low
+``s_fill_tvalid``   in    1       ``clk``          550 ps
+``s_fill_tready``   out   1       ``clk``          550 ps
+``s_fill_tdata``    in    256     ``clk``          550 ps   four words, 56 bits each
+``s_fill_tdest``    in    2       ``clk``          550 ps   group
+``s_fill_tuser``    in    80      ``clk``          550 ps   base [39:0], end [79:40]
+``s_fill_tlast``    in    1       ``clk``          550 ps   last beat of a segment
+``m_list_tvalid``   out   1       ``clk``          400 ps
+``m_list_tready``   in    1       ``clk``          400 ps
+``m_list_tdata``    out   128     ``clk``          400 ps   section 3.1
+``m_list_tlast``    out   1       ``clk``          400 ps   trailer beat only
+``m_col_tvalid``    out   1       ``clk``          500 ps
+``m_col_tready``    in    1       ``clk``          500 ps
+``m_col_tdata``     out   256     ``clk``          500 ps   section 3.2
+``m_col_tlast``     out   1       ``clk``          500 ps   last column of a tile
+``clk_reg_out``     out   1                                 forwarded ``clk_reg``
+``s_axil_aw*``      in    12+1    ``clk_reg_out``  900 ps   ``awvalid``, ``awaddr``
+``s_axil_awready``  out   1       ``clk_reg_out``  900 ps
+``s_axil_w*``       in    1+32+4  ``clk_reg_out``  900 ps   ``wvalid``, ``wdata``,
+                                                            ``wstrb``
+``s_axil_wready``   out   1       ``clk_reg_out``  900 ps
+``s_axil_bvalid``   out   1       ``clk_reg_out``  900 ps
+``s_axil_bresp``    out   2       ``clk_reg_out``  900 ps   always OKAY
+``s_axil_bready``   in    1       ``clk_reg_out``  900 ps
+``s_axil_ar*``      in    12+1    ``clk_reg_out``  900 ps   ``arvalid``, ``araddr``
+``s_axil_arready``  out   1       ``clk_reg_out``  900 ps
+``s_axil_rvalid``   out   1       ``clk_reg_out``  900 ps
+``s_axil_rdata``    out   32      ``clk_reg_out``  900 ps
+``s_axil_rresp``    out   2       ``clk_reg_out``  900 ps   always OKAY
+``s_axil_rready``   in    1       ``clk_reg_out``  900 ps
+``irq``             out   1       ``clk_reg_out``  450 ps   level
+``scan_en``         in    1       ``clk``          2.0 ns   shift mode only
+``test_mode``       in    1       ``clk``          2.0 ns   shift mode only
+``scan_in``         in    20      ``clk``          2.0 ns   shift mode only
+``scan_out``        out   20      ``clk``          2.0 ns   shift mode only
+==================  ====  ======  ===============  =======  ==========================
 
 2.1 Streams
 -----------
@@ -150,32 +150,32 @@ The registers are given below. The domain column tells whether a register lives
 in the register domain (R) or is backed by the core (C). Accesses to core-backed
 registers taken after the core enters reset are held (section 2.2).
 
-======  ===============  ====  ======  ==============================================
-Offset  Name             Dom.  Access  Fields
-======  ===============  ====  ======  ==============================================
-0x000   ``ID``           R     RO      0x5244_5801
-0x004   ``CTRL``         C     WO      [0] ``START``, [1] ``DROP``, [5:4] ``GROUP``
-0x008   ``STATUS``       C     RO      see below
-0x00C   ``MODE``         R     RW      [0] ``LISTING``, [1] ``DISPLAY``
-0x010   ``WIN_LO``       R     RW      window start [31:0]
-0x014   ``WIN_HI``       R     RW      [7:0] window start [39:32]
-0x018   ``COLUMNS``      R     RW      [15:0] column count N
-0x01C   ``DECIM``        R     RW      [4:0] d, 2^d ticks per column
-0x020   ``GLITCH``       R     RW      [15:0] glitch width in ticks
-0x024   ``IRQ_STATUS``   R     RW1C    see below
-0x028   ``IRQ_ENABLE``   R     RW      same bits as ``IRQ_STATUS``
-0x030   ``INJ_LO``       R     RW      injection mask [31:0]
-0x034   ``INJ_HI``       R     RW      [30:0] injection mask [62:32]
-0x038   ``INJ_CTRL``     C     WO      [1:0] ``GROUP``, [8] ``ARM``
-0x040   ``G0_CORRECTED`` C     RO      [15:0] corrected words, saturating
-0x044   ``G0_ERRWORD``   C     RO      [8:0] word index, [16] ``VALID``
-0x050   ``G1_CORRECTED`` C     RO      as for group 0
-0x054   ``G1_ERRWORD``   C     RO      as for group 0
-0x060   ``G2_CORRECTED`` C     RO      as for group 0
-0x064   ``G2_ERRWORD``   C     RO      as for group 0
-0x070   ``G3_CORRECTED`` C     RO      as for group 0
-0x074   ``G3_ERRWORD``   C     RO      as for group 0
-======  ===============  ====  ======  ==============================================
+======  ================  ====  ======  ==============================================
+Offset  Name              Dom.  Access  Fields
+======  ================  ====  ======  ==============================================
+0x000   ``ID``            R     RO      0x5244_5801
+0x004   ``CTRL``          C     WO      [0] ``START``, [1] ``DROP``, [5:4] ``GROUP``
+0x008   ``STATUS``        C     RO      see below
+0x00C   ``MODE``          R     RW      [0] ``LISTING``, [1] ``DISPLAY``
+0x010   ``WIN_LO``        R     RW      window start [31:0]
+0x014   ``WIN_HI``        R     RW      [7:0] window start [39:32]
+0x018   ``COLUMNS``       R     RW      [15:0] column count N
+0x01C   ``DECIM``         R     RW      [4:0] d, 2^d ticks per column
+0x020   ``GLITCH``        R     RW      [15:0] glitch width in ticks
+0x024   ``IRQ_STATUS``    R     RW1C    see below
+0x028   ``IRQ_ENABLE``    R     RW      same bits as ``IRQ_STATUS``
+0x030   ``INJ_LO``        R     RW      injection mask [31:0]
+0x034   ``INJ_HI``        R     RW      [30:0] injection mask [62:32]
+0x038   ``INJ_CTRL``      C     WO      [1:0] ``GROUP``, [8] ``ARM``
+0x040   ``G0_CORRECTED``  C     RO      [15:0] corrected words, saturating
+0x044   ``G0_ERRWORD``    C     RO      [8:0] word index, [16] ``VALID``
+0x050   ``G1_CORRECTED``  C     RO      as for group 0
+0x054   ``G1_ERRWORD``    C     RO      as for group 0
+0x060   ``G2_CORRECTED``  C     RO      as for group 0
+0x064   ``G2_ERRWORD``    C     RO      as for group 0
+0x070   ``G3_CORRECTED``  C     RO      as for group 0
+0x074   ``G3_ERRWORD``    C     RO      as for group 0
+======  ================  ====  ======  ==============================================
 
 Write-only registers read as zero. Bits outside a register's fields read as
 zero, and writes to them are ignored. Every register resets to zero, except

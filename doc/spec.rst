@@ -253,13 +253,13 @@ width of zero gives no glitch codes.
 
 The sharing for a few values of T is given below.
 
-================  ========================  =================================
-``GLITCH_TIMERS``  Shared pairs               Channels with their own timer
-================  ========================  =================================
-32                none                       0 to 31
-24                (0,1) to (14,15)           16 to 31
-16                (0,1) to (30,31)           none
-================  ========================  =================================
+=================  ========================  =================================
+``GLITCH_TIMERS``  Shared pairs              Channels with their own timer
+=================  ========================  =================================
+32                 none                      0 to 31
+24                 (0,1) to (14,15)          16 to 31
+16                 (0,1) to (30,31)          none
+=================  ========================  =================================
 
 The model takes T as a parameter, and the benches check the rule at the
 design's value.

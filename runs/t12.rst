@@ -109,20 +109,20 @@ layout-metrics``:
 
 The table compares the first round with t11 before its ECO round.
 
-====================================  ==================  ==================  ==========
-Figure                                t11                 t12, first round    Limit
-====================================  ==================  ==================  ==========
-setup WNS, func SS                    -87.2 ps (4)        -223.4 ps (2)       0
-hold WNS, func FF                     -27.8 ps (125)      -52.2 ps (1,625)    0
-slew, pins over 150 ps at SS          2,112               272                 0
-clock skew, SS / TT / FF              139.5 / 123.1 /     135.7 / 117.2 /     100
+====================================  ==================  ====================  ==========
+Figure                                t11                 t12, first round      Limit
+====================================  ==================  ====================  ==========
+setup WNS, func SS                    -87.2 ps (4)        -223.4 ps (2)         0
+hold WNS, func FF                     -27.8 ps (125)      -52.2 ps (1,625)      0
+slew, pins over 150 ps at SS          2,112               272                   0
+clock skew, SS / TT / FF              139.5 / 123.1 /     135.7 / 117.2 /       100
                                       112.2 ps            105.6 ps
-clock insertion, SS                   536.1 ps            582.5 ps            600
-clock-pin slew at TT                  99.6 ps (61)        93.5 ps (57)        60
-tree-pin slew at SS                   226.9 ps            206.6 ps            85
-hold buffers, cell area               11.89% (7,907)      10.14% (7,293)      10%
+clock insertion, SS                   536.1 ps            582.5 ps              600
+clock-pin slew at TT                  99.6 ps (61)        93.5 ps (57)          60
+tree-pin slew at SS                   226.9 ps            206.6 ps              85
+hold buffers, cell area               11.89% (7,907)      10.14% (7,293)        10%
 equivalence                           not run             tile SRAM clk differ
-====================================  ==================  ==================  ==========
+====================================  ==================  ====================  ==========
 
 The balance did not hold on the routes. The leaves behind the twelve
 repeaters were left as they were, and once the wire up to each repeater was

@@ -131,17 +131,17 @@ and gave the same database, so its final stage and views were kept):
 Each round's repair session, and the readings of the next round's lists
 (the last row is the B top's sign-off run):
 
-=====  ========  =========  ============  =======  ========  ========  ========  =====  ========
-Round  hold      hold       slew nets     resized  buffered  moved     time (s)  SS     worst
+=====  =========  =========  ============  =======  ========  ========  ========  =====  ==========
+Round  hold       hold       slew nets     resized  buffered  moved     time (s)  SS     worst
        endpoints  cells      over 104 ps                      vs A                over   setup
-                 added/up                                                         110    (lists)
-=====  ========  =========  ============  =======  ========  ========  ========  =====  ========
-1      21        20 / 1     791           414      374       0.64%     1,943     292    +14.41
-2      143       110 / 33   236           138      95        0.81%     1,980     111    +17.79
-3      4         3 / 1      119           72       44        0.88%     826       19     +17.98
-4      0         0 / 0      29            14       12        0.90%     676       6      +17.90
-5      1         1 / 0      8             2        3         0.90%     664       3      (sign-off)
-=====  ========  =========  ============  =======  ========  ========  ========  =====  ========
+                  added/up                                                        110    (lists)
+=====  =========  =========  ============  =======  ========  ========  ========  =====  ==========
+1      21         20 / 1     791           414      374       0.64%     1,943     292    +14.41
+2      143        110 / 33   236           138      95        0.81%     1,980     111    +17.79
+3      4          3 / 1      119           72       44        0.88%     826       19     +17.98
+4      0          0 / 0      29            14       12        0.90%     676       6      +17.90
+5      1          1 / 0      8             2        3         0.90%     664       3      (sign-off)
+=====  =========  =========  ============  =======  ========  ========  ========  =====  ==========
 
 A measure session on the fifth round's database and extraction read 3 pins
 over 110 ps at SS, TT and FF, as sign-off does, and 569 pins between 100
@@ -270,21 +270,21 @@ Its log (``stage.py`` now prints each stage's start, end and elapsed
 time, and each sign-off run its start and end) read, by 04:28 UTC in that
 session:
 
-=====================================  ==============  ===========================
-Part                                   Elapsed         Result
-=====================================  ==============  ===========================
-``rdx_group`` synthesis to views       03:27 to 03:53  final database and SS view
-                                                       byte-identical to the main
-                                                       build's
-``rdx_group`` sign-off run             600 s           SIGNOFF PASS, 29 passed
-``rdx_group_b`` ECO, final, views      03:53 to 04:04  final database and FF view
-                                                       byte-identical to the main
-                                                       build's
-``rdx_group_b`` sign-off run           646 s           SIGNOFF PASS, 30 passed
-``agate_rdx`` synthesis to global      03:27 to 04:14  place 397 s, tree 104 s,
-route                                                  global route 305 s
-``agate_rdx`` detailed route           from 04:14     running
-=====================================  ==============  ===========================
+=======================================  ==============  ===========================
+Part                                     Elapsed         Result
+=======================================  ==============  ===========================
+``rdx_group`` synthesis to views         03:27 to 03:53  final database and SS view
+                                                         byte-identical to the main
+                                                         build's
+``rdx_group`` sign-off run               600 s           SIGNOFF PASS, 29 passed
+``rdx_group_b`` ECO, final, views        03:53 to 04:04  final database and FF view
+                                                         byte-identical to the main
+                                                         build's
+``rdx_group_b`` sign-off run             646 s           SIGNOFF PASS, 30 passed
+``agate_rdx`` synthesis to global route  03:27 to 04:14  place 397 s, tree 104 s,
+                                                         global route 305 s
+``agate_rdx`` detailed route             from 04:14      running
+=======================================  ==============  ===========================
 
 Both partitions' release runs give exactly release 1.1's figures:
 ``rdx_group`` setup +19.511 ps, hold +6.984 ps, 3,730.7 um2; ``rdx_group_b``
@@ -301,17 +301,17 @@ hash, so both partitions' runs ran again first (SIGNOFF PASS, 29 and 30
 passed, the same figures) and held the top for 11 minutes; every stage
 before the top's detailed route read "inputs unchanged, kept".
 
-=====================================  ==============  ===========================
-Part                                   Elapsed         Result
-=====================================  ==============  ===========================
-``agate_rdx`` detailed route           4,215 s         04:49 to 05:59
-ECO round 1                            6,650 s         one DRT-1231 retry; its
-                                                       last route iteration took
-                                                       46 minutes, as in the main
-                                                       build's round 1
-ECO rounds 2 to 6                      1,051, 1,585,   beside the B trials of
-                                       880, 796, 753 s run t18
-=====================================  ==============  ===========================
+=====================================  ===============  ===========================
+Part                                   Elapsed          Result
+=====================================  ===============  ===========================
+``agate_rdx`` detailed route           4,215 s          04:49 to 05:59
+ECO round 1                            6,650 s          one DRT-1231 retry; its
+                                                        last route iteration took
+                                                        46 minutes, as in the main
+                                                        build's round 1
+ECO rounds 2 to 6                      1,051, 1,585,    beside the B trials of
+                                       880, 796, 753 s  run t18
+=====================================  ===============  ===========================
 
 The routed database and the first six rounds' databases are
 byte-identical to the main build's (``cmp``). The B top's wire step (run

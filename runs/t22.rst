@@ -103,17 +103,17 @@ Routed stages
 Figures of each stage's own extraction, at SS for setup and at FF for hold
 (the stage's FF session), with the hold cells that the stage leaves:
 
-==========  ===============  ==============  ===========  ==========================
-Stage       Setup SS (ps)    Hold FF (ps)    Hold cells   Share of cell area
-==========  ===============  ==============  ===========  ==========================
-route       -61.6            -9.6            3,444        5.35%
-post1       +21.5            -20.3           7,191        6.95%
-post2       +17.6            +8.1            9,192        8.64%
-post3       +11.4 (sign-off) +3.5            9,048        8.46%
-post4       +19.0            +12.0 (SS)      9,187        8.64%
-post5       +18.9            +12.0 (SS)      9,187        8.64%
-post6       +18.9            +12.0 (SS)      9,187        8.64%
-==========  ===============  ==============  ===========  ==========================
+==========  ================  ==============  ===========  ==========================
+Stage       Setup SS (ps)     Hold FF (ps)    Hold cells   Share of cell area
+==========  ================  ==============  ===========  ==========================
+route       -61.6             -9.6            3,444        5.35%
+post1       +21.5             -20.3           7,191        6.95%
+post2       +17.6             +8.1            9,192        8.64%
+post3       +11.4 (sign-off)  +3.5            9,048        8.46%
+post4       +19.0             +12.0 (SS)      9,187        8.64%
+post5       +18.9             +12.0 (SS)      9,187        8.64%
+post6       +18.9             +12.0 (SS)      9,187        8.64%
+==========  ================  ==============  ===========  ==========================
 
 The route's -61.6 ps was one path, ``m_col_tready`` into a column-assembler
 clock gate's enable through a hold cell (HB4xp67) that the route stage had
