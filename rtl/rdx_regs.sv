@@ -429,6 +429,7 @@ module rdx_regs (
   logic [2:0]   settle_q;
 
   logic         command_go;
+  logic         read_waiting;
   logic         start_ok;
   logic         drop_ok;
   logic         start_accept;
@@ -473,7 +474,10 @@ module rdx_regs (
   // The register side holds cmd_req_q until it sees cmd_ack_q, and the core
   // acts only on a request it has not yet acknowledged, so each command acts
   // once. A request held through core reset acts when the reset ends.
-  assign command_go   = cmd_req_q && !cmd_ack_q && (settle_q == 3'd0);
+  // A command also waits while a core-backed read is taken and not yet
+  // answered, because that read may only return the state before it.
+  assign read_waiting = (read_state == READ_ACCEPT) && read_core_backed;
+  assign command_go   = cmd_req_q && !cmd_ack_q && (settle_q == 3'd0) && !read_waiting;
   assign start_ok     = all_full_q && base_equal_q && end_equal_q &&
                         (mode_q != 2'd0) && !running_q;
   assign drop_ok      = has_full_q[cmd_group_q] && !running_q;
