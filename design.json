@@ -59,7 +59,7 @@
       "+test=workload",
       "+test=findings",
       "+test=ecc",
-      "+test=r7,commands,fill_rate",
+      "+test=r7,commands,fill_rate,read_held_reset",
       "+test=resets_mid",
       "+test=resets_min +seed=3",
       "+test=resets_min +seed=4",

@@ -2992,6 +2992,125 @@ module agate_rdx_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Command taken while a read is held over a core reset
+  // --------------------------------------------------------------------------
+
+  // A STATUS read is taken on the first clk_reg edge of a core reset and held
+  // to the release. A DROP of group 1, which has no full half, is offered in
+  // the reset and taken as the core leaves it, while the read still waits.
+  // The read was taken first, so it must return STATUS without the DROP's
+  // CMD_ERROR (Agate-RDX interface, section 2.2). The release falls on a
+  // clk_reg edge in one run and between two in the other.
+  localparam int HELD_RESET_CYCLES = 8;
+
+  realtime held_rvalid = -1.0;
+
+  always @(posedge clk_reg_out)
+    if (race_on && s_axil_rvalid && held_rvalid < 0.0)
+      held_rvalid = $realtime;
+
+  task automatic test_read_held_reset();
+    string release_names [2] = '{"on a clk_reg_out edge", "between two clk_reg_out edges"};
+    int    release_side  [2];
+
+    for (int run = 0; run < 2; run++) begin
+      logic [31:0] value      = '0;
+      bit          read_done  = 1'b0;
+      bit          write_done = 1'b0;
+      realtime     read_end   = -1.0;
+      realtime     write_end  = -1.0;
+      realtime     read_taken = -1.0;
+      realtime     fall;
+      realtime     entry;
+      longint      start;
+
+      fresh_core();
+      reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0,
+                 $sformatf("read_held_reset %0d: STATUS after the core reset", run));
+
+      race_ar.delete();
+      race_addr.delete();
+      race_r.delete();
+      race_data.delete();
+      race_aw     = -1.0;
+      race_b      = -1.0;
+      held_rvalid = -1.0;
+      race_on     = 1'b1;
+
+      // The master raises ARVALID at the next clk_reg edge and the ready
+      // follows one edge later, which is where the core enters reset. The
+      // handshake then falls on the first clk_reg edge of the reset.
+      @(posedge clk_reg_out);
+      #(0.3 * period_ns);
+      fork
+        begin
+          u_axil.read(ADDR_STATUS, value, read_done);
+          read_end = $realtime;
+        end
+      join_none
+      #(2.0 * period_ns);
+      rst_n = 1'b0;
+      fall  = $realtime;
+      while (!core_in_reset)
+        @(negedge clk);
+      entry = last_clk_edge;
+
+      // DROP waits in the reset
+      fork
+        begin
+          u_axil.write(ADDR_CTRL, 32'h12, 4'hF, write_done);
+          write_end = $realtime;
+        end
+      join_none
+
+      // release one clk cycle later in the second run
+      #(fall + (HELD_RESET_CYCLES + run) * period_ns - $realtime);
+      rst_n = 1'b1;
+      wait_core_out();
+      release_side[run] = int'(edge_index(core_release) % 2) ^ reg_rise_parity;
+
+      start = cycle;
+      while ((read_end < 0.0 || write_end < 0.0) && cycle - start < 200)
+        @(posedge clk);
+      race_on = 1'b0;
+      if (read_end < 0.0 || write_end < 0.0) begin
+        fail($sformatf("read_held_reset %0d: STATUS read or DROP write not completed after the core reset", run));
+        return;
+      end
+
+      // order of the stimulus
+      if (race_ar.size() > 0)
+        read_taken = race_ar[0];
+      if (race_ar.size() != 1 || read_taken <= entry || read_taken >= core_release)
+        fail($sformatf("read_held_reset %0d: STATUS read taken at %0.1f ns, expected in the core reset from %0.1f to %0.1f ns",
+                       run, read_taken, entry, core_release));
+      if (held_rvalid <= core_release)
+        fail($sformatf("read_held_reset %0d: RVALID at %0.1f ns, before the core left reset at %0.1f ns",
+                       run, held_rvalid, core_release));
+      if (race_aw <= core_release || race_aw >= held_rvalid)
+        fail($sformatf("read_held_reset %0d: DROP taken at %0.1f ns, expected after the core left reset at %0.1f ns and before RVALID at %0.1f ns",
+                       run, race_aw, core_release, held_rvalid));
+      if (!write_done || race_b <= race_aw)
+        fail($sformatf("read_held_reset %0d: no write response to the DROP taken at %0.1f ns", run, race_aw));
+
+      // read data, then the DROP's effect
+      if (value != 32'h0)
+        fail($sformatf("read_held_reset %0d: STATUS read taken in the core reset returned %h, expected 00000000 from before the DROP",
+                       run, value));
+      reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h4,
+                 $sformatf("read_held_reset %0d: STATUS after the refused DROP", run));
+      reg_write(ADDR_IRQ_STATUS, 32'h2);
+
+      $display("read_held_reset %0d: core left reset %s, STATUS read taken %0.1f ns into the reset, DROP taken %0.1f ns and RVALID %0.1f ns after the release, read %h",
+               run, release_names[release_side[run]], read_taken - entry,
+               race_aw - core_release, held_rvalid - core_release, value);
+    end
+
+    if (release_side[0] == release_side[1])
+      fail($sformatf("read_held_reset: both core resets left reset %s", release_names[release_side[0]]));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Single-group fill rate
   // --------------------------------------------------------------------------
 
@@ -3280,23 +3399,24 @@ module agate_rdx_tb;
     // a single function that takes most of the bench's build time. A run
     // may name several tests, separated by commas, which run in the order
     // of these statements.
-    if (selected("workload"))     test_workload();
-    if (selected("findings"))     test_findings();
-    if (selected("ecc"))          test_ecc();
-    if (selected("backpressure")) test_backpressure();
-    if (selected("resets_mid"))   test_resets_mid();
-    if (selected("resets_min"))   test_resets_min();
-    if (selected("reg_release"))  test_reg_release();
-    if (selected("r7"))           test_r7();
-    if (selected("commands"))     test_commands();
-    if (selected("fill_rate"))    test_fill_rate();
-    if (selected("sweeps"))       sweep_ecc();
-    if (selected("sweeps"))       sweep_glitch();
-    if (selected("sweeps"))       sweep_end_codes();
-    if (selected("sweeps"))       sweep_error_ends();
+    if (selected("workload"))        test_workload();
+    if (selected("findings"))        test_findings();
+    if (selected("ecc"))             test_ecc();
+    if (selected("backpressure"))    test_backpressure();
+    if (selected("resets_mid"))      test_resets_mid();
+    if (selected("resets_min"))      test_resets_min();
+    if (selected("reg_release"))     test_reg_release();
+    if (selected("r7"))              test_r7();
+    if (selected("commands"))        test_commands();
+    if (selected("fill_rate"))       test_fill_rate();
+    if (selected("read_held_reset")) test_read_held_reset();
+    if (selected("sweeps"))          sweep_ecc();
+    if (selected("sweeps"))          sweep_glitch();
+    if (selected("sweeps"))          sweep_end_codes();
+    if (selected("sweeps"))          sweep_error_ends();
     foreach (test_names[i])
       if (!(test_names[i] inside {"workload", "findings", "ecc", "backpressure", "resets_mid", "resets_min",
-                                  "reg_release", "r7", "commands", "fill_rate", "sweeps"}))
+                                  "reg_release", "r7", "commands", "fill_rate", "read_held_reset", "sweeps"}))
         fail($sformatf("no test named %s", test_names[i]));
 
     $display("clk_reg_out: %0d periods of three clk cycles, all at joint reset ends", stretches);
