@@ -371,8 +371,10 @@ run that has not yet passed on the release 2.0 layouts stands in
 ======================================
 
 The table below gives the faults of the register port that were reported
-after the top was laid out, with the test that covers each. Both tests fail
-on the RTL before commit 9cd45ed and pass on it (specification, section 9).
+after the top was laid out, with the test that covers each. The tests of P1
+and P2 fail on the RTL before commit 9cd45ed and pass on it, and the test of
+P3 fails on the RTL before commit ccc085a and passes on it (specification,
+section 9).
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +405,15 @@ on the RTL before commit 9cd45ed and pass on it (specification, section 9).
      - ``agate_rdx`` bench ``test=commands``: reads run back to back around
        each command in four phases, and each value must be exactly the old
        or the new one, and the new one once the write's response is taken.
+   * - P3
+     - A STATUS read held over a core reset, with a DROP written after the
+       core left reset and refused (no half full), returned 0x00000004, the
+       DROP's ``CMD_ERROR``, at one phase of the reset release. The read was
+       taken before the write and must return 0x00000000.
+     - medium
+     - A command waits while a core-backed read is taken and not yet
+       answered, which covers every command and every core-backed read that
+       can wait together.
+     - ``agate_rdx`` bench ``test=read_held_reset``: the read held over a
+       core reset and the DROP after it, at both phases of the release,
+       with the order of the accesses checked in the test.

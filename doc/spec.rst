@@ -391,6 +391,12 @@ first ``clk_reg`` edge after the core enters reset is the next ``clk_reg`` edge
 after the entry, never the edge of the entry itself. An access can still be
 taken there, because its ready was raised at the edge before, and it is held.
 
+A command never acts while a core-backed read is taken and not yet answered.
+A read held over a core reset is answered at a ``clk_reg`` edge once the
+settle count has run out after the release, and a command written after it
+waits until then, so that the read returns the state without it at either
+phase of the release.
+
 A reset of one domain alone never stops ``clk_reg`` or moves its phase, because
 the toggle is cleared only when the joint reset ends.
 
@@ -964,7 +970,18 @@ core-backed read only once the command settle count has run out (Agate-RDX
 interface, section 2.2). The same commit removes ``rdx_sync``, which no
 module instantiated. The top bench's test ``commands`` fails on the earlier
 RTL and passes on this one. The partition's RTL is unchanged, so its layout
-stands. The top must be laid out again at this RTL in both steppings.
+stands.
+
+A third change, in commit ccc085a, mends a fault of the second that a report
+found before the top was signed off at it. A STATUS read held over a core
+reset was answered at the first ``clk_reg`` edge that found the settle count
+at zero, while a command written after the read acted in the first core
+cycle at zero. When that cycle ended between two ``clk_reg`` edges, a
+refused DROP set ``CMD_ERROR`` before the read was answered, and the read
+returned it. A command now waits while a core-backed read is taken and not
+yet answered (section 7.2). The top bench's test ``read_held_reset`` fails on
+the earlier RTL and passes on this one. The top must be laid out again at
+this RTL in both steppings.
 
 The outlines that 53% partition utilization gives are given below. They are
 taken from the placed runs g09 and t04 and may join the locked limits as goals.
