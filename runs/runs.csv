@@ -94,3 +94,5 @@ t22,agate_rdx,post3,11.4,0.0,3.5,,0,6828.9,45665,9048 hold cells 8.46%; setup is
 t22,agate_rdx,post4,19.0,0.0,12.0,,0,6842.3,45805,func and shift measured at SS TT FF with scan_en and test_mode free; 139 delay cells on 66 register-port inputs; hold at SS; 9187 hold cells 8.64%; sign-off FAIL on electrical alone (7 pins up to 224.8 ps; setup +13.8 hold +2.7 at FF)
 t22,agate_rdx,post5,18.9,0.0,12.0,,0,6843.1,45806,post_slew.tcl: one BUFx12f repeater and six buffer drivers sized up on the seven nets over 150 ps; no pin over at SS on its extraction; hold at SS; 684 s
 t22,agate_rdx,post6,18.9,0.0,12.0,,0,6842.5,45804,post_skew.tcl: clk_tree_5314626 and clk_tree_5814631 taken out (clk sinks over 552.0 ps at SS; skew through the hierarchy had read 111.0 ps on post5); 666 s
+t23,agate_rdx,post7,19.5,0.0,12.0,,0,6842.3,45803,RTL 9cd45ed; post_bypass.tcl: clkbuf_leaf_21 of u_col_asm's gated clock taken out; sign-off PASS with --record (setup +13.9 hold +2.7 at FF); make clock-report clk skew 92.8 ps SS 75.0 TT 66.6 FF
+t23,agate_rdx,post5,41.4,0.0,13.0,,,6930.9,47216,RTL ccc085a laid out again from the floorplan; clk 485.0 to 607.4 ps at SS on its extraction; the sixth stage stopped with signal 11

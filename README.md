@@ -96,40 +96,33 @@ misses stand in `signoff/pending` with their cause, so `make signoff`
 exits non-zero on them alone. `make handoff` on the release folder wrote
 the four hand-off folders (`runs/t19.rst`).
 
-Release 2.0 is in progress on main (runs t20 to t22, `runs/t20.rst` to
-`runs/t22.rst`). Its RTL is that of commit 9cd45ed. On it the top's
-`bench` (with `test=commands` and `test=fill_rate`), `coverage` and
-`mutants` checks passed in separate `signoff run --only` runs of run t21,
-and `test=commands` failed on the RTL before it. The partition's RTL is
-unchanged; both partitions were rebuilt and signed off with `--record` in
-run t21 (`rdx_group` SIGNOFF PASS, 28 passed; `rdx_group_b` SIGNOFF PASS,
-29 passed), with rows in `runs/signoff.csv` equal to release 1.2's.
+Release 2.0 is in progress on main (runs t20 to t23, `runs/t20.rst` to
+`runs/t23.rst`). Its RTL is that of commit ccc085a, which adds to the
+register-port mends of 9cd45ed that a command waits while a core-backed read
+is taken and not yet answered (design review, section 6). On ccc085a the
+top's `bench` passed in a `signoff run --only bench` run of run t23, with the
+new test `read_held_reset`, which fails on 9cd45ed. The top's coverage and
+mutants checks passed at 9cd45ed in run t21 and have not run at ccc085a. The
+partition's RTL is unchanged; both partitions were rebuilt and signed off
+with `--record` in run t21 (`rdx_group` SIGNOFF PASS, 28 passed;
+`rdx_group_b` SIGNOFF PASS, 29 passed).
 
-The A top of the new RTL was laid out in run t22 through its route stage
-(detailed route clean in six iterations) and six routed stages
-(`post1-top` to `post6-top`). Its sign-off runs on the third, fourth and
-fifth stages' layouts failed on crossings, shift hold and slew, which the
-fourth and fifth stages and a `[[crossing]]` entry for `scan_in` mend; the
-project's clock report on the fifth stage read clk skew of 111.0 ps at SS
-(cap 100 ps). On the sixth stage's layout `make signoff-top
-SIGNOFF_FLAGS=--record` read **SIGNOFF PASS** for `agate_rdx` (29 passed;
-setup +11.6 ps at SS, hold +2.7 ps at FF, +8.3 TT, +12.1 SS, no pin over
-150 ps, worst 147.0 ps; 45,804 cells, 6,842.5 um2; power 193.6 mW and IR
-drop 1.75%, estimates on the abstract SRAM models; its rows are in
-`runs/signoff.csv`). The project's checks on it: flat timing met (setup
-+23 ps at SS, hold +12 ps at SS and +3 ps at FF, shift met), rails 0 of
-3,666 short, but clock skew of clk through the hierarchy reads **100.3 ps
-at SS against the 100 ps cap** (82.4 TT, 72.3 FF; insertion 557.3 ps): the
-sixth stage took two repeaters out and gained 10.7 ps where it estimated
-22.5, because the merged wire is longer. That miss stands in
-`signoff/pending`. `layout-metrics` (hold cells 8.64%, SLVT 7.31%) and
-`scan-proof` passed; the scan-shift, IR-sum, IR-map and four-state checks
-were not run on this layout.
+At the RTL of 9cd45ed the A top was laid out in runs t22 and t23 through its
+route stage and seven routed stages (`post1-top` to `post7-top`). On the
+seventh stage's layout `make signoff-top SIGNOFF_FLAGS=--record` read
+**SIGNOFF PASS** for `agate_rdx` (29 passed; setup +13.9 ps at SS, hold +2.7
+ps at FF, +8.3 TT, +12.1 SS; power 193.6 mW and IR drop 1.75%, estimates on
+the abstract SRAM models; its rows are in `runs/signoff.csv`), and `make
+clock-report` read clk skew through the hierarchy 92.8 ps at SS (cap 100 ps;
+75.0 TT, 66.6 FF; insertion 549.9 ps). That layout is not main's RTL.
 
-The B top on the new A has not been built to its end: its five rounds and
-wire step were started on the sixth stage at the end of run t22 and had
-not ended. Neither stepping of the top is signed off at the RTL of
-9cd45ed until B is, and no release run has been made at main.
+The A top at ccc085a was laid out again in run t23 through its fifth routed
+stage (setup +41.4 ps and hold +13.0 ps at SS on the stage's extraction).
+Its clock reaches clk's sinks from 485.0 to 607.4 ps at SS there, and its
+sixth stage stopped with a crash in OpenROAD after it had taken a buffer of
+the `clk_reg` tree out. The A top at ccc085a is therefore not signed off,
+the B top is not started at ccc085a, and no release run has been made at
+main. These stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -198,8 +191,10 @@ project's own rows there carry the rest.
   exception (specification, section 8.6). On run t22's A top flat timing
   is met (setup +23 ps at SS), and A's pending row is removed; B's stays
   until flat timing reads B on the new A, which has not been built.
-- clk skew through the hierarchy reads 100.3 ps at SS on run t22's A top
-  against the 100 ps cap (pending row `agate_rdx_clock_skew`).
+- clk skew through the hierarchy reads 122.4 ps at SS, and insertion 607.4
+  ps, on the fifth routed stage of the A top at ccc085a (pending row
+  `agate_rdx_clock_skew`); the seventh stage of the layout at 9cd45ed read
+  92.8 ps. The sixth stage's step must keep to clk's own tree.
 - The B wire step routes its nets in guides that it writes itself, because
   the global router, asked for a changed net in an ECO, put long nets on M2
   to M5 at up to twice their length. The detailed router took M5 rather
