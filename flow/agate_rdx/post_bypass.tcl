@@ -37,10 +37,22 @@ set post_bypass_block [ord::get_db_block]
 
 # Sinks of clk at the top level: register clock pins and SRAM clk pins,
 # partitions aside.
+# The divided clock's registers also show clk's arrival through its gate.
+# They are left out, and so is every buffer in front of them: the divided
+# tree is balanced against its own port budgets.
+set post_bypass_divided [dict create]
+foreach pin [all_registers -clock [get_clocks clk_reg] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+        dict set post_bypass_divided [$iterm getInst] 1
+    }
+}
+
 set post_bypass_arrival [dict create]
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]
+        || [dict exists $post_bypass_divided [$iterm getInst]]} {
         continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -115,7 +127,9 @@ proc post_bypass_sinks_behind {cell} {
                     continue
                 }
                 set load [$iterm getInst]
-                if {[dict exists $::post_bypass_arrival $load]} {
+                if {[dict exists $::post_bypass_divided $load]} {
+                    return {}
+                } elseif {[dict exists $::post_bypass_arrival $load]} {
                     lappend found $load
                 } elseif {[regexp {^(BUF|ICG|INV)} [[$load getMaster] getName]]} {
                     lappend next $load
@@ -160,6 +174,9 @@ foreach inst [lsort -command {apply {{a b} {
             continue
         }
         set behind [post_bypass_sinks_behind $cell]
+        if {![llength $behind]} {
+            continue
+        }
         set early 1e9
         set late 0.0
         foreach sink $behind {

@@ -33,10 +33,22 @@ set post_skew_dbu [$post_skew_block getDbUnitsPerMicron]
 
 # Sinks of clk at the top level: register clock pins and SRAM clk pins,
 # partitions aside.
+# The divided clock's registers also show clk's arrival through its gate.
+# They are left out, and so is every buffer in front of them: the divided
+# tree is balanced against its own port budgets.
+set post_skew_divided [dict create]
+foreach pin [all_registers -clock [get_clocks clk_reg] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+        dict set post_skew_divided [$iterm getInst] 1
+    }
+}
+
 set post_skew_arrival [dict create]
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]
+        || [dict exists $post_skew_divided [$iterm getInst]]} {
         continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -101,7 +113,9 @@ proc post_skew_sinks_behind {cell} {
                     continue
                 }
                 set load [$iterm getInst]
-                if {[dict exists $::post_skew_arrival $load]} {
+                if {[dict exists $::post_skew_divided $load]} {
+                    return {}
+                } elseif {[dict exists $::post_skew_arrival $load]} {
                     lappend found $load
                 } elseif {[regexp {^(BUF|ICG|INV)} [[$load getMaster] getName]]} {
                     lappend next $load
