@@ -146,11 +146,34 @@ the step should not touch. The clock tree of this layout is later than
 t22's by about 28 ps at the earliest sink and 39 ps at the latest, so both
 skew and insertion (cap 600 ps) miss before the sixth stage.
 
+Commit 6d9cc36 keeps the sixth and seventh stages to clk's own tree: the
+``clk_reg`` registers and every buffer in front of them are left out. The
+sixth stage then read 8,929 sinks, took out three buffers in front of the
+late ``u_col_asm/write_data`` registers and routed clean (setup +41.4 ps,
+hold +13.0 ps at SS, 47,213 cells). It brought the top's latest sink to
+580.0 ps, the limit, so the seventh stage took nothing out. The clock
+report's script on the final stage's own netlist and extraction
+(``CLOCK_TOP_NETLIST``, ``CLOCK_TOP_SPEF``, before sign-off had extracted)
+read:
+
+.. code-block:: text
+
+   clock_insertion_clk_SS_ps              580.0     600.0 PASS
+   clock_skew_clk_SS_ps                   113.5     100.0 FAIL
+   clock_skew_clk_FF_ps                    77.7     100.0 PASS
+
+The earliest sinks are now ``u_group0``'s raw registers at 466.4 ps, inside
+the partition, where the top's own earliest lies at 485.0 ps. Both stages
+take their limit from the top's sinks alone, so they stopped 18.6 ps short.
+
 What is open
 ------------
 
-- The A top at ccc085a: mend the sixth stage (keep it to clk's own tree,
-  find the crash), then the seventh stage, final and sign-off, the project
-  checks, and the B top with its sign-off and flat timing.
+- clk skew 113.5 ps at SS on the layout at ccc085a. The sixth and seventh
+  stages must take their limit from the earliest sink through the
+  hierarchy (the partitions' sinks at the top's clock pins plus the
+  partition's own insertion), or the partition branches must come later.
+- The A top's sign-off at ccc085a, the project checks, and the B top with
+  its sign-off and flat timing.
 - Coverage and mutants of the top at ccc085a.
 - The tree stage's ``delaybuf_N`` match (run t22).

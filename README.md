@@ -116,13 +116,14 @@ the abstract SRAM models; its rows are in `runs/signoff.csv`), and `make
 clock-report` read clk skew through the hierarchy 92.8 ps at SS (cap 100 ps;
 75.0 TT, 66.6 FF; insertion 549.9 ps). That layout is not main's RTL.
 
-The A top at ccc085a was laid out again in run t23 through its fifth routed
-stage (setup +41.4 ps and hold +13.0 ps at SS on the stage's extraction).
-Its clock reaches clk's sinks from 485.0 to 607.4 ps at SS there, and its
-sixth stage stopped with a crash in OpenROAD after it had taken a buffer of
-the `clk_reg` tree out. The A top at ccc085a is therefore not signed off,
-the B top is not started at ccc085a, and no release run has been made at
-main. These stand in `signoff/pending`.
+The A top at ccc085a was laid out again in run t23 through its seventh
+routed stage and final stage (setup +41.4 ps and hold +13.0 ps at SS on the
+stages' extraction). Its clock report, read on the final stage's own
+extraction, misses: clk skew through the hierarchy 113.5 ps at SS against
+100 ps, because the sixth and seventh stages judge skew from the top's own
+sinks while `u_group0`'s sinks lie 18.6 ps earlier. The A top at ccc085a is
+therefore not signed off, the B top is not started at ccc085a, and no
+release run has been made at main. These stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -191,10 +192,10 @@ project's own rows there carry the rest.
   exception (specification, section 8.6). On run t22's A top flat timing
   is met (setup +23 ps at SS), and A's pending row is removed; B's stays
   until flat timing reads B on the new A, which has not been built.
-- clk skew through the hierarchy reads 122.4 ps at SS, and insertion 607.4
-  ps, on the fifth routed stage of the A top at ccc085a (pending row
-  `agate_rdx_clock_skew`); the seventh stage of the layout at 9cd45ed read
-  92.8 ps. The sixth stage's step must keep to clk's own tree.
+- clk skew through the hierarchy reads 113.5 ps at SS on the A top at
+  ccc085a (pending row `agate_rdx_clock_skew`); the seventh stage of the
+  layout at 9cd45ed read 92.8 ps. The sixth and seventh stages must take
+  their limit from the earliest sink through the hierarchy.
 - The B wire step routes its nets in guides that it writes itself, because
   the global router, asked for a changed net in an ECO, put long nets on M2
   to M5 at up to twice their length. The detailed router took M5 rather
