@@ -166,9 +166,33 @@ The earliest sinks are now ``u_group0``'s raw registers at 466.4 ps, inside
 the partition, where the top's own earliest lies at 485.0 ps. Both stages
 take their limit from the top's sinks alone, so they stopped 18.6 ps short.
 
+Sign-off of the layout at ccc085a
+---------------------------------
+
+``make -o signoff-group -o final-top -o views-top signoff-top
+SIGNOFF_FLAGS=--record`` on that final database (from 03:37 UTC) had not
+ended at the end of the run; drc was still running. Every other check had
+passed except slack, which misses hold at FF on input ports:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 249 s
+           fail hold/func/FF: -0.004268 ns (at least 0), s_fill_tuser[29] to u_router/in_user_q[29]$_DFFE_PP_/D; 96 of 20842 endpoints miss, by 0.1447 ns in all
+           fail hold/shift/FF: -0.004257 ns (at least 0), s_fill_tuser[29] to u_router/in_user_q[29]$_DFFE_PP_/D; 95 of 20842 endpoints miss, by 0.1437 ns in all
+   PASS  electrical   13 of 13 items passed, 245 s
+   PASS  equiv        6 of 6 items passed, 446 s
+   PASS  bench        15 of 15 items passed, 1375 s
+   PASS  coverage     3 of 3 items passed, 1389 s
+
+The fourth stage's measure sessions had timed every endpoint at FF before
+the sixth stage took clock buffers out; why these inputs miss was not
+examined in this run. No figure of this run was recorded.
+
 What is open
 ------------
 
+- Hold at FF on 96 ``s_fill_*`` input endpoints, to -4.3 ps, on the layout
+  at ccc085a.
 - clk skew 113.5 ps at SS on the layout at ccc085a. The sixth and seventh
   stages must take their limit from the earliest sink through the
   hierarchy (the partitions' sinks at the top's clock pins plus the
