@@ -164,6 +164,17 @@ views-group: final-group abstract-group
 	    -- $(OPENROAD) flow/lib/stage_views.tcl || exit 1; \
 	done
 
+# The partition's own clk insertion at SS, earliest and latest sink from its
+# clk pin, which the top's sixth and seventh routed stages add to the
+# arrival at each partition's pin.
+GROUP_WINDOW := $(GROUP)/views/rdx_group_clock_SS.txt
+.PHONY: window-group
+window-group: final-group
+	@$(STAGE) --name $(GROUP)/window --log $(GROUP)/logs/7_window.log \
+	    --inputs $(GROUP)/6_final.odb $(GROUP)/6_final.spef $(GROUP_LIB) flow/rdx_group/clock_window.tcl \
+	    --outputs $(GROUP_WINDOW) $(GROUP_RUN) CORNER=SS \
+	    -- $(OPENROAD) flow/rdx_group/clock_window.tcl
+
 # The top has its own back-end stages: a trunk and branches around the
 # builder's register tree, repair on global-route parasitics, and hold
 # repair with the fast corner alone.
@@ -249,9 +260,10 @@ define top_post_stage
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 	@$(STAGE) --name $(TOP)/$(2)_slow --log $(TOP)/logs/$(2)_slow.log \
 	    --inputs $(TOP)/$(1).odb $(TOP)/$(2)_pre.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
-	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl $(3) $(4) $(POST_FILES) \
+	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl $(3) $(4) $(POST_FILES) $(GROUP_WINDOW) \
 	    --outputs $(TOP)/$(2)_slow.odb $(TOP)/reports/$(2)_setup_slack.txt $(TOP_RUN) \
 	    ECO_FROM=$(1) ECO_STAGE=$(2)_slow ECO_SPEF=$(2)_pre ECO_CORNERS=SS ECO_STEPS=$(3) \
+	    POST_GROUP_WINDOW=$(GROUP_WINDOW) \
 	    "ECO_REPAIRS=design setup" ECO_ROUTE=0 ECO_SETUP_OUT=$(TOP)/reports/$(2)_setup_slack.txt \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 	@$(STAGE) --name $(TOP)/$(2) --log $(TOP)/logs/$(2).log \
@@ -265,7 +277,7 @@ define top_post_stage
 endef
 
 .PHONY: post1-top post2-top post3-top flat-hold-post2
-post1-top: route-top
+post1-top: route-top window-group
 	$(call top_post_stage,6_route,6_post1,flow/agate_rdx/post_clock.tcl,flow/agate_rdx/eco_clock_balance.tcl)
 
 post2-top: post1-top
@@ -333,42 +345,77 @@ post5-top: post4-top
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 
 # A sixth routed stage takes clock repeaters out in front of the sinks of
-# clk that lie more than 95 ps after the earliest at SS (post_skew.tcl), so
+# clk that lie more than 95 ps after the earliest through the hierarchy at
+# SS, the partitions' sinks counted from their clk pins and the partition's
+# own insertion (post_skew.tcl), so
 # that skew through the hierarchy keeps under its 100 ps; then the stage's
 # repair_design and a route of the changed nets.
 .PHONY: post6-top
-post6-top: post5-top
+post6-top: post5-top window-group
 	@$(STAGE) --name $(TOP)/6_post6 --log $(TOP)/logs/6_post6.log \
 	    --inputs $(TOP)/6_post5.odb $(TOP)/6_post5.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
 	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/post_skew.tcl \
-	             flow/agate_rdx/hold_count.tcl \
+	             flow/agate_rdx/hold_count.tcl $(GROUP_WINDOW) \
 	    --outputs $(TOP)/6_post6.odb $(TOP)/6_post6.spef $(TOP_RUN) \
 	    ECO_FROM=6_post5 ECO_STAGE=6_post6 ECO_SPEF=6_post5 ECO_CORNERS=SS ECO_REPAIRS=design \
-	    ECO_STEPS=flow/agate_rdx/post_skew.tcl \
+	    ECO_STEPS=flow/agate_rdx/post_skew.tcl POST_GROUP_WINDOW=$(GROUP_WINDOW) \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 
 # A seventh routed stage takes out, in front of clk sinks that are still
-# later than the earliest plus 95 ps at SS, the first buffer on their clock
+# later than the earliest through the hierarchy plus 95 ps at SS, the first buffer on their clock
 # path whose loads are all clock buffers (post_bypass.tcl), so that they
 # lose one level; then the stage's repair_design and a route of the changed
 # nets.
 .PHONY: post7-top
-post7-top: post6-top
+post7-top: post6-top window-group
 	@$(STAGE) --name $(TOP)/6_post7 --log $(TOP)/logs/6_post7.log \
 	    --inputs $(TOP)/6_post6.odb $(TOP)/6_post6.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
 	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/post_bypass.tcl \
-	             flow/agate_rdx/hold_count.tcl \
+	             flow/agate_rdx/hold_count.tcl $(GROUP_WINDOW) \
 	    --outputs $(TOP)/6_post7.odb $(TOP)/6_post7.spef $(TOP_RUN) \
 	    ECO_FROM=6_post6 ECO_STAGE=6_post7 ECO_SPEF=6_post6 ECO_CORNERS=SS ECO_REPAIRS=design \
-	    ECO_STEPS=flow/agate_rdx/post_bypass.tcl \
+	    ECO_STEPS=flow/agate_rdx/post_bypass.tcl POST_GROUP_WINDOW=$(GROUP_WINDOW) \
+	    -- $(OPENROAD) flow/lib/stage_eco.tcl
+
+# An eighth routed stage repeats the fourth stage's hold pass on the
+# seventh stage's extraction, after the slew and clock stages have moved
+# clock arrivals and input wires: six measure sessions, one a mode and
+# corner, and one session at SS that puts delay cells in front of each
+# endpoint below zero, or below the margin where the path starts at an
+# input port (post_shift_hold.tcl), repairs slew and routes the changed
+# nets.
+POST8_LISTS := $(TOP)/post8
+.PHONY: post8-top
+post8-top: post7-top
+	@$(STAGE) --name $(TOP)/6_post8_measure --log $(TOP)/logs/6_post8_measure.log \
+	    --inputs $(TOP)/6_post7.odb $(TOP)/6_post7.spef $(GROUP_VIEWS) $(TOP_LIB) flow/agate_rdx/stage_eco_b.tcl \
+	             flow/agate_rdx/clock.tcl flow/agate_rdx/shift.sdc \
+	    --outputs $(foreach m,func shift,$(foreach c,SS TT FF,$(POST8_LISTS)/$(m)_$(c).endpoints)) \
+	    --settings BLOCK=agate_rdx OUT=$(TOP) THREADS=2 ECO_PHASE=measure ECO_FROM=6_post7 \
+	               ECO_SPEF=$(TOP)/6_post7.spef ECO_LISTS=$(POST8_LISTS) ECO_HOLD_MARGIN=3.0 \
+	    -- sh -c 'status=0; pids=""; \
+	         for mode in func shift; do for corner in SS TT FF; do \
+	           CORNER=$$corner ECO_MODE=$$mode $(OPENROAD) flow/agate_rdx/stage_eco_b.tcl \
+	             > $(TOP)/logs/6_post8_measure_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	         done; done; \
+	         for pid in $$pids; do wait $$pid || status=1; done; \
+	         grep -h "^eco_b: .* \(hold\|setup\):" $(TOP)/logs/6_post8_measure_*.log; exit $$status'
+	@$(STAGE) --name $(TOP)/6_post8 --log $(TOP)/logs/6_post8.log \
+	    --inputs $(TOP)/6_post7.odb $(TOP)/6_post7.spef $(GROUP_VIEWS) $(TOP_LIB) $(BACK_LIB) \
+	             flow/lib/stage_eco.tcl flow/agate_rdx/clock.tcl flow/agate_rdx/post_shift_hold.tcl \
+	             flow/agate_rdx/hold_count.tcl \
+	             $(foreach m,func shift,$(foreach c,SS TT FF,$(POST8_LISTS)/$(m)_$(c).endpoints)) \
+	    --outputs $(TOP)/6_post8.odb $(TOP)/6_post8.spef $(TOP_RUN) \
+	    ECO_FROM=6_post7 ECO_STAGE=6_post8 ECO_SPEF=6_post7 ECO_CORNERS=SS ECO_REPAIRS=design \
+	    ECO_STEPS=flow/agate_rdx/post_shift_hold.tcl POST_LISTS=$(POST8_LISTS) \
 	    -- $(OPENROAD) flow/lib/stage_eco.tcl
 
 # The top finishes its last routed stage.
-final-top: post7-top final-group
+final-top: post8-top final-group
 	@$(STAGE) --name $(TOP)/final --log $(TOP)/logs/6_final.log \
-	    --inputs $(TOP)/6_post7.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
+	    --inputs $(TOP)/6_post8.odb $(GROUP_VIEWS) $(GROUP)/6_final.gds $(TOP_LIB) $(BACK_LIB) \
 	             flow/lib/stage_finish.tcl \
-	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_post7 \
+	    --outputs $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP_RUN) FINISH_FROM=6_post8 \
 	    -- $(OPENROAD) flow/lib/stage_finish.tcl
 
 views-top: final-top

@@ -674,8 +674,14 @@ this order on placement parasitics at SS:
 
 The first routed stage balances the leaves and the partition branches again
 on the extraction (``flow/agate_rdx/eco_clock_balance.tcl``), before hold is
-repaired, and the later routed stages size the leaf drivers on theirs
-(``flow/agate_rdx/eco_clock_leaf_size.tcl``): every leaf driver takes the
+repaired. A partition branch gets delay buffers until its pin lies no more
+than 10 ps before the register mean less 250 ps, and until the partition's
+earliest sink (the pin's arrival plus the partition's earliest insertion at
+SS, which ``make window-group`` reads on the routed partition) lies 10 ps
+after the top's earliest register or SRAM sink: skew is counted from the
+earliest sink through the hierarchy, and the partition's own sinks spread
+over 45 ps behind its pin. The later routed stages size the leaf drivers on
+theirs (``flow/agate_rdx/eco_clock_leaf_size.tcl``): every leaf driver takes the
 size whose sinks meet 55 ps at SS and lie nearest inside the window of the
 other sinks. The B stepping can only resize clock buffers, so the A tree
 must leave skew met with room.
@@ -780,8 +786,10 @@ then lay from 452 to 549 ps.
 
 A fourth routed stage (``make post4-top``) times the third stage's
 extraction in func and shift mode at SS, TT and FF, one session each, and
-puts delay cells in front of every endpoint below zero in any of them, to
-10 ps at each corner where func setup at SS keeps 20 ps; it then repairs
+puts delay cells in front of every endpoint below zero in any of them, and
+of every endpoint whose worst hold path starts at an input port and reads
+below 10 ps in any of them, to 10 ps at each corner where func setup at SS
+keeps 20 ps; it then repairs
 slew on the extraction at SS and routes the changed nets. The three stages
 before it repair hold in func at FF alone. In shift mode, where test_mode
 and scan_en hold every clock gate open, OpenSTA passes no clock edge
@@ -791,7 +799,11 @@ The measure sessions free both inputs for that reason. In run t22 they
 read 66 register-port inputs (``s_axil_*`` into the ``clk_reg`` registers,
 about 110 ps behind the mean arrival of ``clk`` that the shift-mode input
 budgets refer to) up to 83 ps short at SS, and sign-off 87.6 ps; the stage
-put 139 delay cells in front of them.
+put 139 delay cells in front of them. An input port's budget counts from
+the mean clock arrival, which sign-off reads on its own extraction: on the
+layout of run t23 sign-off read 96 ``s_fill`` inputs up to 4.3 ps short of
+hold at FF, which no measure session had read below zero, hence the margin
+on paths from a port.
 
 A fifth routed stage (``make post5-top``) mends the pins that the fourth
 stage's extraction reads over the slew limit at SS
@@ -810,13 +822,17 @@ changed nets.
 
 A sixth routed stage (``make post6-top``) keeps clk's skew through the
 hierarchy under its 100 ps at SS (``flow/agate_rdx/post_skew.tcl``). On the
-fifth stage's extraction it reads the arrival of every top-level register
-and SRAM clock pin of clk, and in front of each sink later than the
-earliest plus 95 ps it takes out buffers that are the only load of their
+fifth stage's extraction it reads the arrival of every top-level flop and
+SRAM clock pin of clk, the sinks of the clock report, and of each
+partition's sinks, from the arrival at its clk pin plus the partition's
+earliest and latest insertion at SS (``make window-group``). In front of
+each top-level sink later than the earliest sink through the hierarchy plus
+95 ps it takes out buffers that are the only load of their
 input net, where every sink behind them stays at least 10 ps after the
 earliest, shortest merged net first, two a group at most, until the
 estimate brings the group under that limit; a late sink that none can mend
-stops the stage. In run t22 the fifth stage's layout read 111.0 ps (17
+stops the stage, and so does a partition whose latest sink lies over the
+limit. In run t22 the fifth stage's layout read 111.0 ps (17
 ``u_col_asm/write_data`` registers at 568.0 ps behind four BUFx12f
 repeaters along the channel between ``u_group0`` and ``u_group2``, against
 ``u_merge`` at 457.0 ps), and the stage took two repeaters out. Their own
@@ -824,7 +840,8 @@ delays promised 22.5 ps for that group, and the sixth stage's layout read
 it 10.7 ps earlier, with skew at 100.3 ps: the merged wire is longer.
 
 A seventh routed stage (``make post7-top``) takes one clock level away
-from sinks that still lie later than the earliest plus 95 ps at SS
+from sinks that still lie later than the earliest sink through the
+hierarchy plus 95 ps at SS, counted as in the sixth stage
 (``flow/agate_rdx/post_bypass.tcl``). On the sixth stage's extraction it
 walks each such sink's clock path back from the sink and takes out the
 first buffer whose loads are all clock buffers and whose input net a
@@ -836,13 +853,22 @@ late sink that no buffer mends stops the stage. In run t23 the 17
 ps, hung behind two leaf buffers on one more buffer (26.3 ps of its own)
 where their neighbouring leaf hangs on that buffer's input net directly;
 the stage took it out, and the group came to 535.5 to 537.4 ps on the
-stage's final extraction. The final
-stage reads this stage's database.
+stage's final extraction. In run t23 at ccc085a the sixth and seventh
+stages counted from the top's own sinks alone (485.0 ps), while
+``u_group0``'s began at 466.4 ps, and clk skew through the hierarchy read
+113.5 ps at SS on the final stage; they count through the hierarchy since.
+
+An eighth routed stage (``make post8-top``) repeats the fourth stage's hold
+pass on the seventh stage's extraction (six measure sessions, then delay
+cells from ``flow/agate_rdx/post_shift_hold.tcl``, slew repair and a route
+of the changed nets), because the slew and clock stages move input wires
+and clock arrivals after the fourth stage has timed them. The final stage
+reads this stage's database.
 
 8.6 Stepping B of the top
 -------------------------
 
-Stepping B takes the A top's routed database after its seventh routed stage
+Stepping B takes the A top's routed database after its eighth routed stage
 and its extraction, and changes cells only: delay cells are added or sized
 up, signal drivers are sized up and buffers are added. Clock cells, the
 partitions, the SRAMs and every other cell keep their places. The top is

@@ -140,9 +140,9 @@ define b_top_round
 	    -- env -C $(B_ROOT) $(OPENROAD) $(B_STAGE)
 endef
 
-eco-top-b: post7-top final-top views-group-b b-sources | $(B_ROOT)/build
+eco-top-b: post8-top final-top views-group-b b-sources | $(B_ROOT)/build
 	@mkdir -p $(TOP_B)/from_a
-	@cmp -s $(TOP)/6_post7.odb $(TOP_B)/6_route.odb || cp $(TOP)/6_post7.odb $(TOP_B)/6_route.odb
+	@cmp -s $(TOP)/6_post8.odb $(TOP_B)/6_route.odb || cp $(TOP)/6_post8.odb $(TOP_B)/6_route.odb
 	@cmp -s $(TOP)/1_synth.v $(TOP_B)/1_synth.v || cp $(TOP)/1_synth.v $(TOP_B)/1_synth.v
 	@cmp -s $(TOP)/6_final.odb $(TOP_B)/from_a/6_final.odb || cp $(TOP)/6_final.odb $(TOP_B)/from_a/6_final.odb
 	@$(STAGE) --name $(TOP_B)/eco_pre --log $(TOP_B)/logs/6_eco_pre.log \

@@ -389,7 +389,44 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
 
 # ================================================================ partitions
 # The partition's own tree adds its insertion behind the clk pin, so each
-# branch must reach the pins that much before the target.
+# branch must reach the pins that much before the target. Skew is counted
+# from the earliest sink through the hierarchy, and the partition's own
+# sinks spread over 45 ps behind its pin, so its earliest sink (the pin's
+# arrival plus the partition's earliest insertion, POST_GROUP_WINDOW) must
+# also lie balance_group_lead after the top's earliest register or SRAM
+# sink. In run t23 the branches met the mean aim alone, and u_group0's
+# sinks began at 466.4 ps, 18.6 ps before the top's earliest, which made
+# clk skew through the hierarchy 113.5 ps at SS.
+set balance_group_lead 10.0
+set balance_window_file $::env(POST_GROUP_WINDOW)
+set balance_group_earliest ""
+set balance_group_latest ""
+set handle [open $balance_window_file]
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || $line eq ""} {
+        continue
+    }
+    if {[llength $line] < 2 || ![string is double -strict [lindex $line 1]]} {
+        error "balance: unparsed line in $balance_window_file: $line"
+    }
+    switch -- [lindex $line 0] {
+        earliest { set balance_group_earliest [lindex $line 1] }
+        latest   { set balance_group_latest [lindex $line 1] }
+    }
+}
+close $handle
+if {$balance_group_earliest eq "" || $balance_group_latest eq ""} {
+    error "balance: no earliest or latest insertion in $balance_window_file"
+}
+set balance_top_earliest 1e9
+foreach leaf [balance_leaves] {
+    foreach sink [lindex $leaf 1] {
+        set balance_top_earliest [expr {min($balance_top_earliest, [get_property $sink arrival_max_rise])}]
+    }
+}
+puts [format "balance: the top's earliest sink at %.1f ps; partition insertion %.1f to %.1f ps" \
+    $balance_top_earliest $balance_group_earliest $balance_group_latest]
+
 set group_count 0
 foreach inst [$db_block getInsts] {
     if {[[$inst getMaster] getName] ni $blocks} {
@@ -398,7 +435,8 @@ foreach inst [$db_block getInsts] {
     set pin [get_pins [$inst getName]/$clock_block_pin]
     set branch [[[$inst findITerm $clock_block_pin] getNet] getFirstOutput]
     set buffer [$branch getInst]
-    while {[get_property $pin arrival_max_rise] + $clock_group_insertion < $balance_target - $clock_balance_tolerance / 2
+    while {([get_property $pin arrival_max_rise] + $clock_group_insertion < $balance_target - $clock_balance_tolerance / 2
+            || [get_property $pin arrival_max_rise] + $balance_group_earliest < $balance_top_earliest + $balance_group_lead)
            && $group_count < 4 * $clock_delay_limit} {
         set input [$buffer findITerm A]
         lassign [$buffer getLocation] x y
@@ -408,8 +446,10 @@ foreach inst [$db_block getInsts] {
             -buffer_name clk_group_balance_$group_count -net_name clknet_group_balance_$group_count
         incr group_count
     }
-    puts [format "balance: %s/%s at %.1f ps, registers behind it at about %.1f ps" [$inst getName] $clock_block_pin \
-        [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] + $clock_group_insertion}]]
+    set arrival [get_property $pin arrival_max_rise]
+    puts [format "balance: %s/%s at %.1f ps, registers behind it at about %.1f ps, from %.1f to %.1f ps" \
+        [$inst getName] $clock_block_pin $arrival [expr {$arrival + $clock_group_insertion}] \
+        [expr {$arrival + $balance_group_earliest}] [expr {$arrival + $balance_group_latest}]]
 }
 
 # ================================================================ summary

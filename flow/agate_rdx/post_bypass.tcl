@@ -14,7 +14,8 @@
 # u_regs/end_ts at 549.8 ps.
 #
 # The step reads the arrival of every top-level register and SRAM clock
-# pin of clk, takes the earliest, and for each sink later than the earliest
+# pin of clk, takes the earliest sink through the hierarchy (the partitions'
+# sinks included), and for each sink later than that earliest
 # plus post_bypass_budget walks its clock path back to the root. The first
 # buffer on the way whose loads are all clock buffers, and whose input net
 # is driven by a buffer, is taken out, its loads moved to its input net, so
@@ -26,7 +27,8 @@
 # delay promised, about half, as the merged wire is longer; a scratch
 # session of the sixth stage read 15.3 of 26.3 ps for this buffer with
 # placement parasitics. A late sink with no such buffer stops the stage.
-# Partitions are left out: their sinks lie between 462 and 513 ps.
+# A partition whose latest sink lies over the limit stops it too: the step
+# takes out only top-level buffers.
 
 set post_bypass_budget 95.0
 set post_bypass_floor  10.0
@@ -35,8 +37,6 @@ set post_bypass_yield  0.5
 sta::worst_slack_cmd max
 set post_bypass_block [ord::get_db_block]
 
-# Sinks of clk at the top level: register clock pins and SRAM clk pins,
-# partitions aside.
 # The divided clock's registers also show clk's arrival through its gate.
 # They are left out, and so is every buffer in front of them: the divided
 # tree is balanced against its own port budgets.
@@ -48,11 +48,27 @@ foreach pin [all_registers -clock [get_clocks clk_reg] -clock_pins] {
     }
 }
 
-set post_bypass_arrival [dict create]
+# The sinks are those of the clock report: flop clock pins and SRAM clk
+# pins. Clock gates are part of the tree, and the partitions' sinks are
+# counted below from their clk pins.
+set post_bypass_pins {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]
-        || [dict exists $post_bypass_divided [$iterm getInst]]} {
+        || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+    }
+    lappend post_bypass_pins $pin
+}
+foreach inst [$post_bypass_block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+        lappend post_bypass_pins [get_pins [$inst getName]/clk]
+    }
+}
+set post_bypass_arrival [dict create]
+foreach pin $post_bypass_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[dict exists $post_bypass_divided [$iterm getInst]]} {
         continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -70,9 +86,58 @@ dict for {inst arrival} $post_bypass_arrival {
     set post_bypass_earliest [expr {min($post_bypass_earliest, $arrival)}]
     set post_bypass_latest [expr {max($post_bypass_latest, $arrival)}]
 }
+set post_bypass_top_earliest $post_bypass_earliest
+
+# The partitions' sinks: the arrival at each partition's clk pin plus the
+# partition's own insertion, earliest and latest (POST_GROUP_WINDOW, written
+# from the routed partition at SS). The limit counts from the earliest sink
+# through the hierarchy, as the clock report does; a partition's latest sink
+# over the limit cannot be mended here and stops the stage.
+set post_bypass_window [dict create]
+set handle [open $::env(POST_GROUP_WINDOW)]
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || $line eq ""} {
+        continue
+    }
+    if {[llength $line] < 2 || ![string is double -strict [lindex $line 1]]} {
+        error "post_bypass: unparsed line in $::env(POST_GROUP_WINDOW): $line"
+    }
+    dict set post_bypass_window [lindex $line 0] [lindex $line 1]
+}
+close $handle
+foreach key {earliest latest} {
+    if {![dict exists $post_bypass_window $key]} {
+        error "post_bypass: no $key insertion in $::env(POST_GROUP_WINDOW)"
+    }
+}
+set post_bypass_partitions {}
+foreach inst [$post_bypass_block getInsts] {
+    if {[[$inst getMaster] getName] ne "rdx_group"} {
+        continue
+    }
+    set pin_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    if {$pin_arrival eq "" || ![string is double -strict $pin_arrival]} {
+        error "post_bypass: no arrival at [$inst getName]/clk"
+    }
+    set early [expr {$pin_arrival + [dict get $post_bypass_window earliest]}]
+    set late [expr {$pin_arrival + [dict get $post_bypass_window latest]}]
+    lappend post_bypass_partitions [list [$inst getName] $early $late]
+    set post_bypass_earliest [expr {min($post_bypass_earliest, $early)}]
+    puts [format "post_bypass: partition %s clk pin at %.1f ps, its sinks %.1f to %.1f ps at SS" \
+        [$inst getName] $pin_arrival $early $late]
+}
+if {![llength $post_bypass_partitions]} {
+    error "post_bypass: no partition clk pin found"
+}
 set post_bypass_limit [expr {$post_bypass_earliest + $post_bypass_budget}]
-puts [format "post_bypass: %d sinks of clk at the top, %.1f to %.1f ps at SS, limit %.1f ps" \
-    [dict size $post_bypass_arrival] $post_bypass_earliest $post_bypass_latest $post_bypass_limit]
+puts [format "post_bypass: %d sinks of clk at the top, %.1f to %.1f ps at SS; earliest through the hierarchy %.1f ps, limit %.1f ps" \
+    [dict size $post_bypass_arrival] $post_bypass_top_earliest $post_bypass_latest $post_bypass_earliest $post_bypass_limit]
+foreach entry $post_bypass_partitions {
+    lassign $entry name early late
+    if {$late > $post_bypass_limit} {
+        error [format "post_bypass: partition %s's latest sink at %.1f ps lies over the limit %.1f ps" $name $late $post_bypass_limit]
+    }
+}
 
 # The clock path of a sink, from its own driver back to the root.
 proc post_bypass_path {inst} {

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# post_shift_hold.tcl : fourth routed stage, hold in every mode and corner
+# post_shift_hold.tcl : fourth and eighth routed stages, hold in every mode and corner
 # ----------------------------------------------------------------------------
 
 # The routed stages repair hold in func at FF alone. In shift mode the
@@ -33,6 +33,7 @@ set post_hold_cells {
 # corner at a time.
 set post_hold [dict create]
 set post_setup [dict create]
+set post_port [dict create]
 foreach corner_name {SS TT FF} {
     foreach mode_name {func shift} {
         set file $post_lists/${mode_name}_$corner_name.endpoints
@@ -42,11 +43,14 @@ foreach corner_name {SS TT FF} {
         set handle [open $file]
         set lines 0
         while {[gets $handle line] >= 0} {
-            if {[llength $line] < 3} {
+            if {[llength $line] < 4} {
                 error "post: unparsed line in $file: $line"
             }
-            lassign $line pin hold setup
+            lassign $line pin hold setup start
             incr lines
+            if {$start eq "port"} {
+                dict set post_port $pin 1
+            }
             if {[string is double -strict $hold]} {
                 set key [list $pin $corner_name]
                 if {![dict exists $post_hold $key] || $hold < [dict get $post_hold $key]} {
@@ -64,11 +68,16 @@ foreach corner_name {SS TT FF} {
     }
 }
 
-# Endpoints below zero anywhere, with what each corner lacks of the margin.
+# Endpoints below zero anywhere, and endpoints whose worst hold path starts
+# at an input port below the margin anywhere, with what each corner lacks
+# of the margin. A port's budget counts from the mean clock arrival, which
+# sign-off reads on its own extraction: on run t23's layout at ccc085a
+# sign-off read 96 s_fill inputs up to 4.3 ps short of hold at FF that no
+# measure session had read below zero.
 set post_need [dict create]
 dict for {key hold} $post_hold {
     lassign $key pin corner_name
-    if {$hold < 0} {
+    if {$hold < 0 || ([dict exists $post_port $pin] && $hold < $post_hold_margin)} {
         dict set post_need $pin 1
     }
 }

@@ -12,7 +12,8 @@
 # latest sink lay at 549.8 ps.
 #
 # The step reads the arrival of every top-level register and SRAM clock pin
-# of clk, takes the earliest, and for each sink later than the earliest
+# of clk, takes the earliest sink through the hierarchy (the partitions'
+# sinks included), and for each sink later than that earliest
 # plus post_skew_budget walks its clock path back to the root. A repeater
 # on it can be taken out when it is a buffer, the only load of its input
 # net, and every sink behind it would stay later than the earliest plus
@@ -21,7 +22,8 @@
 # repeaters are taken out until the estimate (each one's own delay from
 # input to output) brings the group's latest sink under the budget, at most
 # post_skew_most a group. A late sink with no such repeater stops the
-# stage. Partitions are left out: their sinks lie between 462 and 513 ps.
+# stage, and so does a partition whose latest sink lies over the limit:
+# the step takes out only top-level repeaters.
 
 set post_skew_budget 95.0
 set post_skew_floor  10.0
@@ -31,8 +33,6 @@ sta::worst_slack_cmd max
 set post_skew_block [ord::get_db_block]
 set post_skew_dbu [$post_skew_block getDbUnitsPerMicron]
 
-# Sinks of clk at the top level: register clock pins and SRAM clk pins,
-# partitions aside.
 # The divided clock's registers also show clk's arrival through its gate.
 # They are left out, and so is every buffer in front of them: the divided
 # tree is balanced against its own port budgets.
@@ -44,11 +44,27 @@ foreach pin [all_registers -clock [get_clocks clk_reg] -clock_pins] {
     }
 }
 
-set post_skew_arrival [dict create]
+# The sinks are those of the clock report: flop clock pins and SRAM clk
+# pins. Clock gates are part of the tree, and the partitions' sinks are
+# counted below from their clk pins.
+set post_skew_pins {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]
-        || [dict exists $post_skew_divided [$iterm getInst]]} {
+        || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+    }
+    lappend post_skew_pins $pin
+}
+foreach inst [$post_skew_block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+        lappend post_skew_pins [get_pins [$inst getName]/clk]
+    }
+}
+set post_skew_arrival [dict create]
+foreach pin $post_skew_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[dict exists $post_skew_divided [$iterm getInst]]} {
         continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -66,9 +82,58 @@ dict for {inst arrival} $post_skew_arrival {
     set post_skew_earliest [expr {min($post_skew_earliest, $arrival)}]
     set post_skew_latest [expr {max($post_skew_latest, $arrival)}]
 }
+set post_skew_top_earliest $post_skew_earliest
+
+# The partitions' sinks: the arrival at each partition's clk pin plus the
+# partition's own insertion, earliest and latest (POST_GROUP_WINDOW, written
+# from the routed partition at SS). The limit counts from the earliest sink
+# through the hierarchy, as the clock report does; a partition's latest sink
+# over the limit cannot be mended here and stops the stage.
+set post_skew_window [dict create]
+set handle [open $::env(POST_GROUP_WINDOW)]
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || $line eq ""} {
+        continue
+    }
+    if {[llength $line] < 2 || ![string is double -strict [lindex $line 1]]} {
+        error "post_skew: unparsed line in $::env(POST_GROUP_WINDOW): $line"
+    }
+    dict set post_skew_window [lindex $line 0] [lindex $line 1]
+}
+close $handle
+foreach key {earliest latest} {
+    if {![dict exists $post_skew_window $key]} {
+        error "post_skew: no $key insertion in $::env(POST_GROUP_WINDOW)"
+    }
+}
+set post_skew_partitions {}
+foreach inst [$post_skew_block getInsts] {
+    if {[[$inst getMaster] getName] ne "rdx_group"} {
+        continue
+    }
+    set pin_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    if {$pin_arrival eq "" || ![string is double -strict $pin_arrival]} {
+        error "post_skew: no arrival at [$inst getName]/clk"
+    }
+    set early [expr {$pin_arrival + [dict get $post_skew_window earliest]}]
+    set late [expr {$pin_arrival + [dict get $post_skew_window latest]}]
+    lappend post_skew_partitions [list [$inst getName] $early $late]
+    set post_skew_earliest [expr {min($post_skew_earliest, $early)}]
+    puts [format "post_skew: partition %s clk pin at %.1f ps, its sinks %.1f to %.1f ps at SS" \
+        [$inst getName] $pin_arrival $early $late]
+}
+if {![llength $post_skew_partitions]} {
+    error "post_skew: no partition clk pin found"
+}
 set post_skew_limit [expr {$post_skew_earliest + $post_skew_budget}]
-puts [format "post_skew: %d sinks of clk at the top, %.1f to %.1f ps at SS, limit %.1f ps" \
-    [dict size $post_skew_arrival] $post_skew_earliest $post_skew_latest $post_skew_limit]
+puts [format "post_skew: %d sinks of clk at the top, %.1f to %.1f ps at SS; earliest through the hierarchy %.1f ps, limit %.1f ps" \
+    [dict size $post_skew_arrival] $post_skew_top_earliest $post_skew_latest $post_skew_earliest $post_skew_limit]
+foreach entry $post_skew_partitions {
+    lassign $entry name early late
+    if {$late > $post_skew_limit} {
+        error [format "post_skew: partition %s's latest sink at %.1f ps lies over the limit %.1f ps" $name $late $post_skew_limit]
+    }
+}
 
 # The clock path of a sink, from its own driver back to the root: the
 # instances that drive each net on the way.

@@ -112,14 +112,19 @@ if {$eco_phase eq "measure"} {
         }
 
         # Where hold is near, the start of the worst path: a partition's
-        # views read such paths 7 to 9 ps better than flat timing.
+        # views read such paths 7 to 9 ps better than flat timing, and an
+        # input port's budget counts from the mean clock arrival, which
+        # sign-off reads afresh on its own extraction.
         set start -
         if {$hold ne "INF" && $hold < 25.0} {
             set path [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
             if {$path ne ""} {
-                set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+                set startpoint [get_property $path startpoint]
+                set cell [get_cells -quiet -of_objects $startpoint]
                 if {$cell ne "" && [get_property $cell ref_name] in $blocks} {
                     set start partition
+                } elseif {$cell eq "" && [get_ports -quiet [get_full_name $startpoint]] ne ""} {
+                    set start port
                 }
             }
         }
