@@ -97,3 +97,5 @@ t22,agate_rdx,post6,18.9,0.0,12.0,,0,6842.5,45804,post_skew.tcl: clk_tree_531462
 t23,agate_rdx,post7,19.5,0.0,12.0,,0,6842.3,45803,RTL 9cd45ed; post_bypass.tcl: clkbuf_leaf_21 of u_col_asm's gated clock taken out; sign-off PASS with --record (setup +13.9 hold +2.7 at FF); make clock-report clk skew 92.8 ps SS 75.0 TT 66.6 FF
 t23,agate_rdx,post5,41.4,0.0,13.0,,,6930.9,47216,RTL ccc085a laid out again from the floorplan; clk 485.0 to 607.4 ps at SS on its extraction; the sixth stage stopped with signal 11
 t23,agate_rdx,post6,41.4,0.0,13.0,,0,6930.2,47213,RTL ccc085a; post_skew.tcl kept to clk's own tree (6d9cc36): three buffers out in front of the late u_col_asm/write_data registers; top sinks 485.0 to 580.0 ps at SS; post7 took nothing out; clk skew through the hierarchy 113.5 ps at SS on the final stage's own extraction (u_group0 sinks at 466.4 ps)
+t24,rdx_group,final,19.5,0.0,7.0,0,0,3730.7,,partition rebuilt from an empty folder on a new machine (route 4316 s); window-group: clk insertion 227.5 to 272.6 ps at SS from its pin; sign-off with --record SIGNOFF PASS 28 passed; rows in runs/signoff.csv unchanged
+t24,agate_rdx,grt,150.6,0.0,-12.1,,,6633.7,40634,RTL ccc085a with the flow of 1bd331e rebuilt from an empty folder; same figures as t23's grt; mutants at ccc085a PASS 28 of 30 (control 20 of 20)

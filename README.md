@@ -96,33 +96,41 @@ misses stand in `signoff/pending` with their cause, so `make signoff`
 exits non-zero on them alone. `make handoff` on the release folder wrote
 the four hand-off folders (`runs/t19.rst`).
 
-Release 2.0 is in progress on main (runs t20 to t23, `runs/t20.rst` to
-`runs/t23.rst`). Its RTL is that of commit ccc085a, which adds to the
-register-port mends of 9cd45ed that a command waits while a core-backed read
-is taken and not yet answered (design review, section 6). On ccc085a the
-top's `bench` passed in a `signoff run --only bench` run of run t23, with the
-new test `read_held_reset`, which fails on 9cd45ed. The top's coverage and
-mutants checks passed at 9cd45ed in run t21 and have not run at ccc085a. The
-partition's RTL is unchanged; both partitions were rebuilt and signed off
-with `--record` in run t21 (`rdx_group` SIGNOFF PASS, 28 passed;
-`rdx_group_b` SIGNOFF PASS, 29 passed).
+Release 2.0 is in progress on main (runs t20 to t24, `runs/t20.rst` to
+`runs/t24.rst`). Its RTL is that of commit ccc085a, which mends three
+faults of the register port (design review, section 6; interface, section
+2.2 and 4): a STATUS read held over a core reset returned the effect of a
+command written after it (mended in ccc085a, test `read_held_reset`); a
+STATUS read outstanding together with an accepted START or DROP returned
+neither the old nor the new value, and `ERRWORD` kept the word index of an
+earlier pass after an accepted START (both mended in 9cd45ed, test
+`commands`). At ccc085a the top's `bench` passed (15 of 15, run t23) and
+the top's `mutants` check passed (28 of 30 caught, 93.3%; control 20 of
+20; run t24). The top's `coverage` has not run at ccc085a on its own; it
+runs inside the top's sign-off.
 
-At the RTL of 9cd45ed the A top was laid out in runs t22 and t23 through its
-route stage and seven routed stages (`post1-top` to `post7-top`). On the
-seventh stage's layout `make signoff-top SIGNOFF_FLAGS=--record` read
-**SIGNOFF PASS** for `agate_rdx` (29 passed; setup +13.9 ps at SS, hold +2.7
-ps at FF, +8.3 TT, +12.1 SS; power 193.6 mW and IR drop 1.75%, estimates on
-the abstract SRAM models; its rows are in `runs/signoff.csv`), and `make
-clock-report` read clk skew through the hierarchy 92.8 ps at SS (cap 100 ps;
-75.0 TT, 66.6 FF; insertion 549.9 ps). That layout is not main's RTL.
+No layout of the top at main's RTL is finished and signed off. The last
+finished and signed-off layouts of each level and stepping are:
 
-The A top at ccc085a was laid out again in run t23 through its seventh
-routed stage and final stage (setup +41.4 ps and hold +13.0 ps at SS on the
-stages' extraction). Its clock report, read on the final stage's own
-extraction, misses: clk skew through the hierarchy 113.5 ps at SS against
-100 ps, because the sixth and seventh stages judge skew from the top's own
-sinks while `u_group0`'s sinks lie 18.6 ps earlier. The A top at ccc085a is
-therefore not signed off, the B top is not started at ccc085a, and no
+| Level and stepping | Last signed-off layout | Faults it carries |
+|---|---|---|
+| `rdx_group`, A | run t24 at 1bd331e (rebuilt; SIGNOFF PASS with `--record`, 28 passed; same figures as t21) | none: the faults are in the top's `rdx_regs` |
+| `rdx_group`, B | run t21 at 9cd45ed (SIGNOFF PASS with `--record`, 29 passed) | none |
+| `agate_rdx`, A | run t23, seventh routed stage at the RTL of 9cd45ed (SIGNOFF PASS with `--record`, 29 passed) | the held-read fault mended in ccc085a |
+| `agate_rdx`, B | release 1.2, run t19 at bee7606 | all three |
+
+The partition's RTL is unchanged since release 1.2. The A top at ccc085a was
+laid out in run t23 and missed clk skew through the hierarchy (113.5 ps at
+SS against 100 ps) and, in its unfinished sign-off, hold at FF on 96
+`s_fill` inputs (-4.3 ps). Commit 1bd331e mends both causes in the flow:
+the routed stages count skew from the earliest sink through the hierarchy,
+the first routed stage delays a partition branch whose earliest sink lies
+before the top's, the hold pass repairs port-started paths to its margin,
+and an eighth routed stage repeats the hold pass after the slew and clock
+stages. Run t24 rebuilds the A top with that flow from an empty folder; at
+the time of this commit it had reached its detailed route, so neither the
+mends' effect on skew and hold nor the A top's sign-off at ccc085a is known.
+The B top is not laid out at ccc085a, because it is built on that A. No
 release run has been made at main. These stand in `signoff/pending`.
 
 ## Targets and results
@@ -352,7 +360,11 @@ setup on the global routes), `route-top` (hold at FF alone, detailed
 route), three routed stages `post1-top` to `post3-top`, `post4-top` (hold
 in func and shift at SS, TT and FF, measured with scan_en and test_mode
 free), `post5-top` (slew misses on the extraction), `post6-top` (clock
-repeaters taken out in front of the late end of clk) and `final-top`.
+repeaters taken out in front of the late end of clk, counted from the
+earliest sink through the hierarchy, with the partition's own insertion
+from `window-group`), `post7-top` (one clock level less for sinks still
+late), `post8-top` (the hold pass of `post4-top` again, after the slew and
+clock stages) and `final-top`.
 Each of the first three works on the extraction of the stage before, in a session
 at SS alone (the tree balanced again in the first, leaf drivers sized in
 the others, slow nets sized, buffered or cut, slew and setup) and a
