@@ -49,6 +49,14 @@ if {$eco_phase eq "parasitics"} {
     exit
 }
 
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival (at_mean_arrival), which the SDC picks when it is read. Sign-off
+# reads the extraction first and again after the SDC, so the SDC is read
+# between two readings here too, and the budgets count from the register
+# that sign-off picks. Read ahead of the extraction, the SDC picked a
+# register 18.3 ps later at FF than sign-off's, and the s_fill inputs read
+# that much more hold here than in sign-off.
+read_spef $eco_spef
 read_mode_sdc $eco_mode
 
 # In shift mode the SDC holds scan_en and test_mode at 1, and OpenSTA passes
@@ -119,12 +127,17 @@ if {$eco_phase eq "measure"} {
         if {$hold ne "INF" && $hold < 25.0} {
             set path [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
             if {$path ne ""} {
+                # A top-level port is a pin without a hierarchy, and
+                # get_cells -of_objects gives the cell that it drives.
                 set startpoint [get_property $path startpoint]
-                set cell [get_cells -quiet -of_objects $startpoint]
-                if {$cell ne "" && [get_property $cell ref_name] in $blocks} {
-                    set start partition
-                } elseif {$cell eq "" && [get_ports -quiet [get_full_name $startpoint]] ne ""} {
+                set start_name [get_full_name $startpoint]
+                if {[string first / $start_name] < 0 && [get_ports -quiet $start_name] ne ""} {
                     set start port
+                } else {
+                    set cell [get_cells -quiet -of_objects $startpoint]
+                    if {$cell ne "" && [get_property $cell ref_name] in $blocks} {
+                        set start partition
+                    }
                 }
             }
         }
