@@ -800,10 +800,15 @@ read 66 register-port inputs (``s_axil_*`` into the ``clk_reg`` registers,
 about 110 ps behind the mean arrival of ``clk`` that the shift-mode input
 budgets refer to) up to 83 ps short at SS, and sign-off 87.6 ps; the stage
 put 139 delay cells in front of them. An input port's budget counts from
-the mean clock arrival, which sign-off reads on its own extraction: on the
-layout of run t23 sign-off read 96 ``s_fill`` inputs up to 4.3 ps short of
-hold at FF, which no measure session had read below zero, hence the margin
-on paths from a port.
+the register nearest the mean clock arrival, which the SDC picks when it is
+read (``at_mean_arrival``). The measure sessions read the extraction, then
+the SDC, then the extraction again, as sign-off does, so that they pick
+sign-off's register at each corner; the 10 ps margin on paths from a port
+covers the later stages' changes. The repair sessions of the routed stages
+(``flow/lib/stage_eco.tcl``) still read the SDC ahead of the extraction,
+so their port budgets count from another register than sign-off's; the
+measure-based passes of the fourth and eighth stages set the port paths'
+hold.
 
 A fifth routed stage (``make post5-top``) mends the pins that the fourth
 stage's extraction reads over the slew limit at SS

@@ -17,9 +17,10 @@
 # a repeater halfway between them (the stage's legalization moves it off a
 # partition into the nearest channel), and a buffer or inverter driving it is sized up
 # to post_slew_long; any other net's buffer or inverter driver is sized up
-# to post_slew_short. The flavour of the driver is kept. A net whose driver
-# is no buffer or inverter stops the stage, since it needs a mend of its
-# own.
+# to post_slew_short. The flavour of the driver is kept. A net driven by a
+# delay cell of the hold passes gets a buffer of post_slew_short beside the
+# delay cell, which drives its loads. A net with any other driver stops the
+# stage, since it needs a mend of its own.
 
 set post_slew_split 80.0
 set post_slew_long  BUFx12f
@@ -53,15 +54,18 @@ proc post_slew_centre {box} {
 # The net of each pin, once.
 set post_slew_nets [dict create]
 dict for {pin figures} $post_slew_pins {
+    # The report gives names as the timer writes them; the database escapes
+    # the brackets of a register's name, so an instance pin is found through
+    # the timer.
     set bterm [$post_slew_block findBTerm $pin]
     if {$bterm ne "NULL"} {
         set net [$bterm getNet]
     } else {
-        set iterm [$post_slew_block findITerm $pin]
-        if {$iterm eq "NULL"} {
+        set sta_pin [get_pins -quiet $pin]
+        if {[llength $sta_pin] != 1} {
             error "post_slew: pin $pin is not in the database"
         }
-        set net [$iterm getNet]
+        set net [[sta::sta_to_db_pin $sta_pin] getNet]
     }
     if {$net eq "NULL"} {
         error "post_slew: pin $pin is on no net"
@@ -89,10 +93,35 @@ foreach net_name [lsort [dict keys $post_slew_nets]] {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV)x[0-9]+[a-z]*_ASAP7_75t_([A-Z]+)$} $master -> kind flavour]} {
-        error "post_slew: net $net_name is driven by $master ([$inst getName]), no buffer or inverter"
-    }
     lassign [post_slew_centre [$driver getBBox]] dx dy
+
+    # A delay cell of the hold passes keeps its size, which sets its delay:
+    # a buffer beside it takes over the net's loads.
+    if {[regexp {^HB[0-9]+xp67_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
+        if {[llength [$net getBTerms]] > 0} {
+            error "post_slew: net $net_name, driven by the delay cell [$inst getName], reaches a port"
+        }
+        set buffer_master ${post_slew_short}_ASAP7_75t_$flavour
+        if {[get_lib_cells -quiet */$buffer_master] eq ""} {
+            error "post_slew: no cell $buffer_master in the session's libraries"
+        }
+        incr post_slew_count
+        while {[$post_slew_block findInst post_slew_$post_slew_count] ne "NULL"
+               || [$post_slew_block findNet post_slew_net_$post_slew_count] ne "NULL"} {
+            incr post_slew_count
+        }
+        insert_buffer -buffer_cell $buffer_master -net $net_name \
+            -load_pins [lmap load $loads { get_pins [lindex $load 0] }] -location [list $dx $dy] \
+            -buffer_name post_slew_$post_slew_count -net_name post_slew_net_$post_slew_count
+        puts [format "post_slew: net %s, %s, driver %s %s, %.1f um to its farthest of %d loads: %s beside it" \
+            $net_name [join [dict get $post_slew_nets $net_name] ", "] [$inst getName] $master \
+            [tcl::mathfunc::max 0.0 {*}[lmap load $loads { lassign [lindex $load 1] lx ly; expr {abs($lx - $dx) + abs($ly - $dy)} }]] \
+            [llength $loads] $buffer_master]
+        continue
+    }
+    if {![regexp {^(BUF|INV)x[0-9]+[a-z]*_ASAP7_75t_([A-Z]+)$} $master -> kind flavour]} {
+        error "post_slew: net $net_name is driven by $master ([$inst getName]), no buffer, inverter or delay cell"
+    }
     set far 0.0
     set far_load ""
     foreach load $loads {
