@@ -821,8 +821,10 @@ then drove the whole wire (224.8 ps at its far end, sign-off's figure). Five
 the pins with the SDC's 10 fF load, read 151 to 153 ps. The stage puts a
 BUFx12f halfway along each single-load net whose driver lies more than 80
 um from the load and sizes its buffer driver to BUFx12f, sizes every other
-such net's buffer driver to BUFx6f, keeping its flavour, and stops on a net
-that neither mends. It then runs the stage's repair_design and routes the
+such net's buffer driver to BUFx6f, keeping its flavour, puts a BUFx6f
+beside a hold delay cell that drives a net over the limit, so that the
+delay cell keeps its size and delay, and stops on a net that none of these
+mends. It then runs the stage's repair_design and routes the
 changed nets.
 
 A sixth routed stage (``make post6-top``) keeps clk's skew through the
