@@ -99,3 +99,6 @@ t23,agate_rdx,post5,41.4,0.0,13.0,,,6930.9,47216,RTL ccc085a laid out again from
 t23,agate_rdx,post6,41.4,0.0,13.0,,0,6930.2,47213,RTL ccc085a; post_skew.tcl kept to clk's own tree (6d9cc36): three buffers out in front of the late u_col_asm/write_data registers; top sinks 485.0 to 580.0 ps at SS; post7 took nothing out; clk skew through the hierarchy 113.5 ps at SS on the final stage's own extraction (u_group0 sinks at 466.4 ps)
 t24,rdx_group,final,19.5,0.0,7.0,0,0,3730.7,,partition rebuilt from an empty folder on a new machine (route 4316 s); window-group: clk insertion 227.5 to 272.6 ps at SS from its pin; sign-off with --record SIGNOFF PASS 28 passed; rows in runs/signoff.csv unchanged
 t24,agate_rdx,grt,150.6,0.0,-12.1,,,6633.7,40634,RTL ccc085a with the flow of 1bd331e rebuilt from an empty folder; same figures as t23's grt; mutants at ccc085a PASS 28 of 30 (control 20 of 20)
+t25,rdx_group,final,19.5,0.0,7.0,0,0,3730.7,,partition rebuilt from an empty folder on a new machine (route 1344 s); window-group 227.5 to 272.6 ps at SS; sign-off with --record SIGNOFF PASS 28 passed and rdx_group_b 29 passed; rows in runs/signoff.csv unchanged
+t25,agate_rdx,post8,47.6,0.0,6.9,,0,6850.7,45894,first layout with the flow of 1bd331e; clock report's script on its final clk skew through the hierarchy 89.5 ps at SS; sign-off FAIL on hold at FF alone (-4.6 ps s_fill_tdata[169] to u_router/in_data_q[153]; 157 endpoints in func); 28 passed
+t25,agate_rdx,post8,28.1,0.0,6.9,,0,6870.0,46180,second layout from the fourth routed stage with 13d3d58 and b3f87f7 (RTL ccc085a); sign-off with --record SIGNOFF PASS 29 passed (setup +23.9 ps SS; hold +0.6 ps FF); make clock-report clk skew 89.5 ps SS 72.6 TT 64.7 FF; flat timing met

@@ -5,19 +5,19 @@ agate_rdx,bench_interleaved_latency_mean,1
 agate_rdx,bench_listing_records_per_kcycle,1000
 agate_rdx,bench_single_group_fill_cycles,502
 agate_rdx,bench_unheld_latency_max,9
-agate_rdx,cell_area_um2,6842.26
+agate_rdx,cell_area_um2,6870.04
 agate_rdx,core_area_um2,70241.5
 agate_rdx,die_area_um2,72550.1
 agate_rdx,excepted_endpoints,48
 agate_rdx,exceptions,10
-agate_rdx,hold_slack_ns,0.002716
+agate_rdx,hold_slack_ns,0.000595
 agate_rdx,max_delays_ns,1
 agate_rdx,period_ns,1
-agate_rdx,power_mw,193.644
-agate_rdx,setup_slack_ns,0.013929
-agate_rdx,synth_cells,28749
+agate_rdx,power_mw,193.861
+agate_rdx,setup_slack_ns,0.023904
+agate_rdx,synth_cells,28873
 agate_rdx,timed_endpoints,42440
-agate_rdx,wire_length_um,519015
+agate_rdx,wire_length_um,514115
 agate_rdx_b,bench_columns_per_kcycle,1000
 agate_rdx_b,bench_cycles,10730
 agate_rdx_b,bench_interleaved_latency_mean,1

@@ -8,16 +8,16 @@ one column per cycle at 1.0 GHz. It is built in ASAP7 as four hardened
 `rdx_group` partitions (four 256x64 SRAMs each) and the `agate_rdx` top (two
 256x256 tile SRAMs), about 109,000 synthesized cells in all.
 
-<img src="runs/agate_rdx_final.png" alt="agate_rdx routed, run t22" width="360">
+<img src="runs/agate_rdx_final.png" alt="agate_rdx routed, run t25" width="360">
 
-The routed top of run t22 after its sixth routed stage (RTL of 9cd45ed): the four partitions
+The routed top of run t25 after its eighth routed stage (RTL of ccc085a): the four partitions
 in grey, the tile SRAMs in blue in the east column, the top's units by
 colour in the spine and the channels (router orange, merge green, column
 assembler red, registers purple) and the clock tree's buffers in black
 (`scripts/layout_picture.py`, as `make picture-top-final` runs it).
 `runs/agate_rdx_clock.png` draws the clock nets of run t14 by part (`make
-clock-picture`; the tree is the same in t16, not drawn again for t22), `runs/agate_rdx_ir.png` the
-top's static IR drop (`make ir-map`) and `runs/rdx_group_final.png` the
+clock-picture`; not drawn again since), `runs/agate_rdx_ir.png` the
+top's static IR drop of run t25 (`make ir-map`) and `runs/rdx_group_final.png` the
 routed partition.
 
 The specification is `doc/spec.rst`, the ports and registers are in
@@ -96,42 +96,46 @@ misses stand in `signoff/pending` with their cause, so `make signoff`
 exits non-zero on them alone. `make handoff` on the release folder wrote
 the four hand-off folders (`runs/t19.rst`).
 
-Release 2.0 is in progress on main (runs t20 to t24, `runs/t20.rst` to
-`runs/t24.rst`). Its RTL is that of commit ccc085a, which mends three
-faults of the register port (design review, section 6; interface, section
-2.2 and 4): a STATUS read held over a core reset returned the effect of a
-command written after it (mended in ccc085a, test `read_held_reset`); a
-STATUS read outstanding together with an accepted START or DROP returned
-neither the old nor the new value, and `ERRWORD` kept the word index of an
-earlier pass after an accepted START (both mended in 9cd45ed, test
-`commands`). At ccc085a the top's `bench` passed (15 of 15, run t23) and
-the top's `mutants` check passed (28 of 30 caught, 93.3%; control 20 of
-20; run t24). The top's `coverage` has not run at ccc085a on its own; it
-runs inside the top's sign-off.
+Release 2.0 is in progress on main. Its RTL is that of commit ccc085a,
+which mends three faults of the register port (design review, section 6;
+interface, sections 2.2 and 4): a STATUS read held over a core reset
+returned the effect of a command written after it (mended in ccc085a, test
+`read_held_reset`); a STATUS read outstanding together with an accepted
+START or DROP returned neither the old nor the new value, and `ERRWORD`
+kept the word index of an earlier pass after an accepted START (both
+mended in 9cd45ed, test `commands`). At ccc085a the top's `bench` passes
+(15 of 15), its `coverage` passes (lines 99.8%, 1,105 of 1,107; branches
+99.2%, 489 of 493; run t25) and its `mutants` check passes (28 of 30
+caught, control 20 of 20; run t24).
 
-No layout of the top at main's RTL is finished and signed off. The last
-finished and signed-off layouts of each level and stepping are:
+The last finished and signed-off layout of each level and stepping:
 
 | Level and stepping | Last signed-off layout | Faults it carries |
 |---|---|---|
-| `rdx_group`, A | run t24 at 1bd331e (rebuilt; SIGNOFF PASS with `--record`, 28 passed; same figures as t21) | none: the faults are in the top's `rdx_regs` |
-| `rdx_group`, B | run t21 at 9cd45ed (SIGNOFF PASS with `--record`, 29 passed) | none |
-| `agate_rdx`, A | run t23, seventh routed stage at the RTL of 9cd45ed (SIGNOFF PASS with `--record`, 29 passed) | the held-read fault mended in ccc085a |
+| `rdx_group`, A | run t25 at ab9e602 (SIGNOFF PASS with `--record`, 28 passed; same figures as t21) | none: the faults are in the top's `rdx_regs` |
+| `rdx_group`, B | run t25 at ab9e602 (SIGNOFF PASS with `--record`, 29 passed; same figures as t21) | none |
+| `agate_rdx`, A | run t25 at b3f87f7, RTL of ccc085a, eighth routed stage (SIGNOFF PASS with `--record`, 29 passed) | none |
 | `agate_rdx`, B | release 1.2, run t19 at bee7606 | all three |
 
-The partition's RTL is unchanged since release 1.2. The A top at ccc085a was
-laid out in run t23 and missed clk skew through the hierarchy (113.5 ps at
-SS against 100 ps) and, in its unfinished sign-off, hold at FF on 96
-`s_fill` inputs (-4.3 ps). Commit 1bd331e mends both causes in the flow:
-the routed stages count skew from the earliest sink through the hierarchy,
-the first routed stage delays a partition branch whose earliest sink lies
-before the top's, the hold pass repairs port-started paths to its margin,
-and an eighth routed stage repeats the hold pass after the slew and clock
-stages. Run t24 rebuilds the A top with that flow from an empty folder; at
-the time of this commit it had reached its detailed route, so neither the
-mends' effect on skew and hold nor the A top's sign-off at ccc085a is known.
-The B top is not laid out at ccc085a, because it is built on that A. No
-release run has been made at main. These stand in `signoff/pending`.
+The A top of run t25 (`runs/t25.rst`) carries none of the three faults.
+Its sign-off reads setup +23.9 ps at SS, hold +0.6 ps at FF, +1.9 ps at TT
+and +6.9 ps at SS, max transition 150.0 ps at SS on `scan_out[4]` (limit
+150 ps), port register skew 30.8 ps at SS, IR drop 1.75% and power 193.9
+mW (estimates on the abstract SRAM models), 46,180 cells and 6,870.0 um2.
+Its project checks, on that run's layout and reports, pass: clock report
+(clk skew through the hierarchy 89.5 ps at SS, 72.6 TT, 64.7 FF;
+insertion 564.8 ps; `clk_reg` 54.6 ps), flat timing (func setup +20 ps at
+SS, hold +7 ps at SS and +1 ps at FF; shift met), scan shift through all
+20 chains and 27,534 flops, scan proof, layout metrics (hold cells 8.37%,
+SLVT 5.92%, tree slew 75.4 ps at SS), rail joints (0 of 3,666 short), IR
+sum (2.15% VDD, 2.07% VSS with the partition) and the four-state reset
+simulation. Hold at FF and TT and the SS slew are met with little to
+spare.
+
+The B top is not laid out at ccc085a: it is built on the A top's eighth
+routed stage (`make views-top-b`), and its sign-off, flat timing and other
+project checks wait for it. No release run has been made at main. These
+stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -200,10 +204,13 @@ project's own rows there carry the rest.
   exception (specification, section 8.6). On run t22's A top flat timing
   is met (setup +23 ps at SS), and A's pending row is removed; B's stays
   until flat timing reads B on the new A, which has not been built.
-- clk skew through the hierarchy reads 113.5 ps at SS on the A top at
-  ccc085a (pending row `agate_rdx_clock_skew`); the seventh stage of the
-  layout at 9cd45ed read 92.8 ps. The sixth and seventh stages must take
-  their limit from the earliest sink through the hierarchy.
+- The repair sessions of the routed stages (`flow/lib/stage_eco.tcl`) read
+  the SDC ahead of the extraction, so their port budgets count from
+  another register than sign-off's (18.3 ps later at FF on run t25's first
+  layout). The measure sessions read the SDC between two readings of the
+  extraction, as sign-off does, and the fourth and eighth stages' hold
+  passes set the port paths' hold from them. Changing the repair sessions
+  rebuilds every routed stage and has not been done.
 - The B wire step routes its nets in guides that it writes itself, because
   the global router, asked for a changed net in an ECO, put long nets on M2
   to M5 at up to twice their length. The detailed router took M5 rather
@@ -226,10 +233,10 @@ project's own rows there carry the rest.
   thirteenth on differ in bytes from one build to the next, because the
   DRT-1231 retry sorted nets by object handle. Main's A flow puts what the
   rounds learned into the tree and global-route stages and follows the
-  detailed route with six routed stages (specification, sections 8.4 and
-  8.5), which order every retry by net name. In run t22 the route stage
-  and the six routed stages took about 5.5 hours in all on this machine,
-  beside other runs; two builds' bytes have not been compared.
+  detailed route with eight routed stages (specification, sections 8.4 and
+  8.5), which order every retry by net name. In run t25 the route stage
+  took 3,092 s and the eight routed stages 108 minutes, beside other runs;
+  two builds' bytes have not been compared.
 - The tree stage takes the builder's delay chains out by their top-level
   name only (`delaybuf_N`); chains inside units stay, and the first routed
   stage trims them (run t22: six of u_regs's seven). Mending the match
